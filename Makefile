@@ -5,6 +5,8 @@ CONFIG := signoff/band_detector.toml
 -include flow/flow.mk
 -include flow/backend.mk
 -include scripts/power/power.mk
+-include scripts/scan/scan.mk
+-include scripts/xcheck/xcheck.mk
 
 .PHONY: test lock bench-signoff early
 
