@@ -57,5 +57,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after placement, and scan_out is tied low in the RTL until then"
 
+[[coverage.exclude]]
+module = "sad_search"
+text = ["else if (second_read)"]
+reason = "with 64 lanes HEAD_FIRST is 0, so the second read always sets read_head and takes the head branch above"
+
+[[coverage.exclude]]
+module = "edge_unit"
+text = ["assign next_column = (&column) ? column : column + 12'd1;"]
+reason = "the beat count holds at 4,095 only in a line of more than 4,095 beats, which the video stream does not allow"
+
+[[coverage.exclude]]
+module = "reset_synchronizer"
+text = ["assign sync_rst_n = test_mode ? async_rst_n : stage2;"]
+reason = "test_mode is high only in scan test and is held low in functional mode, where the reset always comes from the second stage"
+
 [power]
 workload = "test=workload"

@@ -717,13 +717,16 @@ package band_test_pkg;
       expect_scene(slot_at(60) >= 0 && model.slot(slot_at(60)).last_row == 73, "run ended by gradients of exactly 48 found at rows 60 to 73");
       status_sweep();
 
-      // 2,064 lines with a band below row 2,047, read back in the short frame after it
+      // 2,064 lines with a band below row 2,047, read back in the short frame after it. A run of 269 rows
+      // lies above it, which a row count that wraps at 256 would take for a band of 13 rows.
       frame = new_frame(16, 256, 2064);
       frame.hblank = 0;
+      frame.add_band(100, 268, scroll(66, 1), 66);
       frame.add_band(2049, 12, scroll(65, 3), 65);
       play(frame, null, -1);
       closing_frame();
       expect_scene(slot_at(2049) >= 0 && model.slot(slot_at(2049)).last_row == 2061, "band found at rows 2,049 to 2,061");
+      expect_scene(slot_at(100) < 0, "run of 269 rows at rows 100 to 368 ignored");
     endtask
 
     // lock, misses, drop, and the caption that fades while standing still
@@ -802,6 +805,13 @@ package band_test_pkg;
       play(new_frame(16, 256, 16), null, -1);
       configure(band_config_reset());
       search_at_frame_end();
+
+      config_set = band_config_reset();
+      config_set.detector_enable = 1'b0;
+      configure(config_set);
+      play(new_frame(17, 256, 16), null, -1);
+      configure(band_config_reset());
+      lane_ties();
     endtask
 
     // The band ends at the last row, and the next tuser comes a few cycles after its last beat, while
@@ -866,6 +876,72 @@ package band_test_pkg;
           expect_scene(latest != null && latest.frame == model.frames_ended() && latest.lane == lanes[band],
                        $sformatf("band at row %0d measured in lane %0d", first_rows[band], lanes[band]));
         end
+      end
+      drain();
+      closing_frame();
+    endtask
+
+    // Bin b of a tie row holds 2 u(b) + 60: pixel 2b is 128 - u(b) and pixel 2b + 1 is 158, so every
+    // gradient but the first is 30 + u(b), from 55 to 75. The levels u repeat with the period over the
+    // old bins that both tied lanes compare, and differ from that pattern everywhere else, so S is zero
+    // at exactly the two lanes. The moved row holds the old row shifted east by the lower lane.
+    function int tie_level(int bin, int lower, int period);
+      int base;
+      int level;
+      base = 25 + (((bin % period) + period) % period) * 5 % 21;
+      if (bin >= 32 - lower - period && bin <= 223 - lower) begin
+        return base;
+      end
+      level = 25 + ((bin * 11 + 5) % 21 + 21) % 21;
+      return level == base ? (level == 45 ? 25 : level + 1) : level;
+    endfunction
+
+    function pixel_row_t tie_row(int lower, int period, bit moved);
+      pixel_row_t row;
+      row = new[512];
+      for (int bin = 0; bin < 256; bin++) begin
+        row[2 * bin] = 8'(128 - tie_level(moved ? bin - lower : bin, lower, period));
+        row[2 * bin + 1] = 8'd158;
+      end
+      return row;
+    endfunction
+
+    // Four bands tie at two lanes each (-20 and -18, -30 and -28, 20 and 28, -4 and 4), pairs that a
+    // minimum tree of four-input nodes splits in its first, second, second and last stage. The lower
+    // lane must win every time.
+    task lane_ties();
+      video_frame frame;
+      band_measurement latest;
+      int first_rows[4];
+      int lower[4];
+      int period[4];
+      int slot;
+
+      first_rows = '{2, 18, 34, 50};
+      lower = '{-20, -30, 20, -4};
+      period = '{2, 2, 8, 8};
+
+      // found, stored, then measured against the stored profile
+      for (int index = 0; index < 3; index++) begin
+        frame = new_frame(index + 1, 256, 72);
+        frame.hblank = 0;
+        for (int band = 0; band < 4; band++) begin
+          for (int row = 0; row < 12; row++) begin
+            frame.fixed_rows[first_rows[band] + row] = tie_row(lower[band], period[band], index == 2);
+          end
+          frame.fixed_rows[first_rows[band] + 12] = stepped_row(0, 0);
+        end
+        play(frame, null, 4);
+      end
+
+      for (int band = 0; band < 4; band++) begin
+        slot = slot_at(first_rows[band]);
+        latest = slot >= 0 ? model.measurement(slot) : null;
+        expect_scene(latest != null && latest.valid && latest.frame == model.frames_ended() &&
+                     latest.sums[lower[band] + 32] == 0 && latest.sums[lower[band] + period[band] + 32] == 0,
+                     $sformatf("band at row %0d ties at lanes %0d and %0d", first_rows[band], lower[band], lower[band] + period[band]));
+        expect_scene(latest != null && latest.lane == lower[band],
+                     $sformatf("band at row %0d measured in lane %0d", first_rows[band], lower[band]));
       end
       drain();
       closing_frame();
