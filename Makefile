@@ -7,6 +7,7 @@ CONFIG := signoff/band_detector.toml
 -include scripts/power/power.mk
 -include scripts/scan/scan.mk
 -include scripts/xcheck/xcheck.mk
+-include scripts/targets/targets.mk
 
 .PHONY: test lock bench-signoff early
 
