@@ -9,7 +9,7 @@ CONFIG := signoff/band_detector.toml
 -include scripts/xcheck/xcheck.mk
 -include scripts/targets/targets.mk
 
-.PHONY: test lock bench-signoff early
+.PHONY: test lock bench-signoff early signoff signoff-scripts
 
 # landing checks
 test: lock bench-signoff check-floorplan early
@@ -22,3 +22,22 @@ bench-signoff:
 
 early: build/flow/place/band_detector.odb
 	signoff run $(CONFIG) --early build/flow/place/band_detector.odb --out build/signoff/early
+
+# sign-off
+# The layout is rebuilt to GDS with its ECO round and hand-off views, the
+# command runs in full and records its figures, and the project's own
+# scripts run on the final database. Each script runs even when one before
+# it fails, and the target fails if any did.
+FINAL_DB := build/flow/final/band_detector.odb
+
+signoff: eco views
+	signoff run $(CONFIG) -j 8 --record --out build/signoff/full
+	$(MAKE) --no-print-directory signoff-scripts
+
+signoff-scripts:
+	status=0; \
+	for target in targets scan-shift xcheck; do \
+	  $(MAKE) --no-print-directory $$target TARGET_DB=$(FINAL_DB) SHIFT_DB=$(FINAL_DB) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory power POWER_DB=$(FINAL_DB) || status=1; \
+	exit $$status

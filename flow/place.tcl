@@ -35,9 +35,11 @@ if {$moved == 0} {
 # scan chains by location
 source [file join [file dirname [info script]] stitch.tcl]
 
-# buffering of long and high-fanout nets
-# the test pins are freed first, so that scan_en gets its buffer tree too
+# port buffers, and buffering of long and high-fanout nets
+# the test pins are freed first, since buffer_ports skips inputs under case
+# analysis and scan_en needs its buffer tree too
 unset_case_analysis [get_ports {scan_en test_mode}]
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 
