@@ -67,8 +67,10 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # reset pins
-# bound the reset pins like a crossing and drop their hold check, because each
-# reset is asserted asynchronously and released through a reset synchronizer
-# in its own domain
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+# bound the reset pins and drop their hold check, because each reset is
+# asserted asynchronously and released through a reset synchronizer in its
+# own domain. test_mode is free here, so the pins also reach the synchronous
+# resets past the synchronizers, as in shift, and the bound is the shift
+# period. func.sdc keeps 1 ns on the synchronizers.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]

@@ -62,7 +62,9 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # reset pins
-# bound the reset pins and drop their hold check, because the tester holds them
-# through the shift while test_mode routes them past the synchronizers
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+# bound the reset pins by the shift period and drop their hold check,
+# because the tester holds them through the shift while test_mode routes
+# them past the synchronizers straight into the synchronous resets, whose
+# ring_clk inputs carry hold padding for the 300 ps uncertainty
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]

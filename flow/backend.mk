@@ -16,6 +16,10 @@ export SLOW_LIBS := $(call corner_libs,SS)
 export FAST_LIBS := $(call corner_libs,FF)
 export FLOW_SDC := $(PROJECT_DIR)/constraints/band_detector.sdc
 
+# clock tree
+export CTS_CLUSTER_SIZE ?= 20
+export CTS_CLUSTER_DIAMETER ?= 40
+
 # stage results
 CTS_DB := $(BUILD_DIR)/cts/band_detector.odb
 ROUTE_DB := $(BUILD_DIR)/route/band_detector.odb
@@ -32,7 +36,7 @@ finish: $(FINISH_DB)
 eco: $(ECO_DB)
 views: $(VIEWS)
 
-$(eval $(call stamp,cts,$(PLACE_DB) $(BACKEND_INPUTS) $(FLOW_DIR)/cts.tcl))
+$(eval $(call stamp,cts,$(PLACE_DB) $(BACKEND_INPUTS) $(FLOW_DIR)/cts.tcl,$(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER)))
 $(eval $(call stamp,route,$(CTS_DB) $(BACKEND_INPUTS) $(FLOW_DIR)/route.tcl))
 $(eval $(call stamp,finish,$(ROUTE_DB) $(BACKEND_INPUTS) $(FLOW_DIR)/finish.tcl))
 $(eval $(call stamp,eco,$(FINISH_DB) $(BACKEND_INPUTS) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/finish.tcl))
@@ -46,7 +50,7 @@ define backend_stage
 endef
 
 $(CTS_DB): $(STAMPS)/cts.hash
-	$(call backend_stage,cts,cts)
+	$(call backend_stage,cts,cts,CTS_OUTPUT=$@)
 
 $(ROUTE_DB): $(STAMPS)/route.hash
 	$(call backend_stage,route,route)

@@ -77,7 +77,7 @@ $(eval $(call stamp,floorplan,$(NETLIST) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/floorp
 $(eval $(call stamp,pdn,$(FLOORPLAN_DB) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/pdn.tcl,$(MACRO_HALO)))
 $(eval $(call stamp,scan,$(PDN_DB) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/scan.tcl))
 $(eval $(call stamp,place,$(SCAN_DB) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/place.tcl \
-  $(FLOW_DIR)/stitch.tcl $(SDC_FILES),\
+  $(FLOW_DIR)/stitch.tcl $(PROJECT_DIR)/constraints/func.sdc,\
   $(PLACE_DENSITY) $(PLACE_TIMING_DRIVEN) $(PLACE_ROUTABILITY_DRIVEN) \
   $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
 $(eval $(call stamp,report,$(PLACE_DB) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/report.tcl $(SDC_FILES)))

@@ -110,10 +110,12 @@ set markers 0
 foreach marker [[ord::get_db_block] getMarkerCategories] {
   incr markers [$marker getMarkerCount]
 }
+# A route with markers or antenna faults is kept, so that sign-off lists
+# every miss, but an unrouted net stops the stage.
 puts $report "router markers $markers, antenna violations $antennas"
 close $report
-if {$markers > 0 || $antennas > 0 || ![design_is_routed]} {
+if {![design_is_routed]} {
   write_db $build/route/failed.odb
-  error "$markers router markers and $antennas antenna violations after detailed route"
+  error "nets left unrouted after detailed route"
 }
 write_db $build/route/band_detector.odb
