@@ -4,10 +4,24 @@ POWER_ROOT := $(abspath $(POWER_SCRIPTS)/../..)
 
 # the netlist and the name of its stage, for example
 # make power POWER_NETLIST=build/flow/final/band_detector.v POWER_STAGE=final
+# or a laid-out database, from which the netlist is written, for example
+# make power POWER_DB=build/flow/cts/band_detector.odb
+# Its parasitics come from POWER_SPEF if given, else from extraction of its
+# routing, else from its placement.
+POWER_DB ?=
+POWER_SPEF ?=
+ifneq ($(POWER_DB),)
+POWER_STAGE ?= $(notdir $(patsubst %/,%,$(dir $(abspath $(POWER_DB)))))
+POWER_NETLIST := $(abspath $(POWER_DB))
+POWER_TOOL = POWER_DB=$(POWER_DIR)/design.odb POWER_SPEF=$(abspath $(POWER_SPEF)) \
+  openroad -exit -no_init -no_splash -threads 3
+else
 POWER_NETLIST ?= $(POWER_ROOT)/build/flow/synth/band_detector.v
 POWER_STAGE ?= synth
+POWER_TOOL = sta -no_init -no_splash -exit
+endif
 POWER_DIR := $(POWER_ROOT)/build/power/$(POWER_STAGE)
-POWER_REPORT ?= $(POWER_ROOT)/build/power/power.rpt
+POWER_REPORT ?= $(POWER_ROOT)/build/power/$(POWER_STAGE).rpt
 POWER_SIM := $(POWER_DIR)/obj/Vpower
 POWER_TIMEOUT ?= 3600
 
@@ -23,24 +37,39 @@ POWER_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps \
   -Wno-MULTITOP -Wno-SPECIFYIGN --x-initial unique --x-assign unique \
   --trace-saif --trace-underscore -j 3 --prefix Vpower --Mdir $(POWER_DIR)/obj
 
-.PHONY: power power-windows power-fails
+.PHONY: power power-windows power-fails power-gate-fails power-compare
 
 power: $(POWER_SIM)
 	$(MAKE) --no-print-directory -f $(POWER_MK) -j 3 power-windows
 	rm -f $(POWER_DIR)/power.rpt $(POWER_REPORT)
 	cd $(POWER_ROOT) && POWER_DIR=$(POWER_DIR) POWER_STAGE=$(POWER_STAGE) POWER_SOURCE=$(POWER_NETLIST) \
-	  POWER_REPORT=$(POWER_DIR)/power.rpt sta -no_init -no_splash -exit $(POWER_SCRIPTS)power.tcl \
+	  POWER_REPORT=$(POWER_DIR)/power.rpt $(POWER_TOOL) $(POWER_SCRIPTS)power.tcl \
 	  > $(POWER_DIR)/power.log 2>&1; status=$$?; \
 	  cp -f $(POWER_DIR)/power.rpt $(POWER_REPORT) 2>/dev/null; tail -n 60 $(POWER_DIR)/power.log; exit $$status
 
 power-windows: $(addprefix $(POWER_DIR)/,$(addsuffix .saif,$(POWER_WINDOWS)))
 
-# The netlist is copied, so that a new synthesis during the runs is not mixed
-# with the one that was simulated. A copy of the same text keeps its date, so
-# that a rewrite of an unchanged netlist starts nothing again.
+# The netlist or database is copied, so that a new synthesis or layout during
+# the runs is not mixed with the one that was simulated. A copy of the same
+# text keeps its date, so that a rewrite of an unchanged netlist starts
+# nothing again. A database is compared on every run rather than named as a
+# prerequisite, which would let the flow's own rules rebuild its stage.
+ifneq ($(POWER_DB),)
+$(POWER_DIR)/design.odb: power-compare
+	test -s $(POWER_NETLIST)
+	mkdir -p $(POWER_DIR)
+	cmp -s $(POWER_NETLIST) $@ || cp -p $(POWER_NETLIST) $@
+
+$(POWER_DIR)/netlist.v: $(POWER_DIR)/design.odb $(POWER_SCRIPTS)netlist.tcl
+	POWER_DB=$< POWER_NETLIST=$@.new openroad -exit -no_init -no_splash -threads 3 \
+	  $(POWER_SCRIPTS)netlist.tcl > $(POWER_DIR)/netlist.log 2>&1 || { tail -n 20 $(POWER_DIR)/netlist.log; exit 1; }
+	test -s $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+else
 $(POWER_DIR)/netlist.v: $(POWER_NETLIST)
 	mkdir -p $(POWER_DIR)
 	cmp -s $< $@ || cp -p $< $@
+endif
 
 $(POWER_DIR)/cells.v: $(POWER_DIR)/netlist.v $(POWER_SCRIPTS)cells.tcl $(POWER_SCRIPTS)flops.v $(POWER_MODELS)
 	tclsh $(POWER_SCRIPTS)cells.tcl $< $(POWER_ROOT)/tb/models $@
@@ -71,11 +100,29 @@ power-fails: $(POWER_SIM) power-windows
 	cd $(POWER_DIR) && rm fails/saif/idle.idle.saif && sed -n '1,/(INSTANCE dut/p' idle.idle.saif \
 	  > fails/saif/idle.idle.saif && echo ')))' >> fails/saif/idle.idle.saif
 	cd $(POWER_ROOT) && ! POWER_DIR=$(POWER_DIR)/fails/saif POWER_STAGE=$(POWER_STAGE) POWER_SOURCE=$(POWER_NETLIST) \
-	  POWER_REPORT=$(POWER_DIR)/fails/saif.rpt sta -no_init -no_splash -exit $(POWER_SCRIPTS)power.tcl \
+	  POWER_REPORT=$(POWER_DIR)/fails/saif.rpt $(POWER_TOOL) $(POWER_SCRIPTS)power.tcl \
 	  > $(POWER_DIR)/fails/saif.out 2>&1
 	grep -q 'POWER FAIL idle.idle: .*no activity\|POWER FAIL idle.idle: read_saif' $(POWER_DIR)/fails/saif.out
 	cd $(POWER_ROOT) && ! POWER_LIMITS="0.001 0.001" POWER_DIR=$(POWER_DIR) POWER_STAGE=$(POWER_STAGE) \
 	  POWER_SOURCE=$(POWER_NETLIST) POWER_REPORT=$(POWER_DIR)/fails/limits.rpt \
-	  sta -no_init -no_splash -exit $(POWER_SCRIPTS)power.tcl > $(POWER_DIR)/fails/limits.out 2>&1
+	  $(POWER_TOOL) $(POWER_SCRIPTS)power.tcl > $(POWER_DIR)/fails/limits.out 2>&1
 	grep -q '^Idle ratio: FAIL, partial-load ratio: FAIL' $(POWER_DIR)/fails/limits.out
 	@echo "power-fails: a short idle stretch, an empty SAIF and limits below the ratios were each rejected"
+
+# The idle ratio must fail on a copy of the database in which a root clock
+# gate is held open by a tie cell. The copy goes through the whole run, from
+# its own netlist and simulation.
+POWER_OPEN_GATE ?= u_clock_control/u_gate_edge.u_cell
+POWER_OPEN_DIR := $(POWER_ROOT)/build/power/$(POWER_STAGE)-open-gate
+
+power-gate-fails: $(POWER_DIR)/design.odb
+	rm -rf $(POWER_OPEN_DIR)
+	mkdir -p $(POWER_OPEN_DIR)
+	POWER_DB=$< POWER_GATE=$(POWER_OPEN_GATE) POWER_OUTPUT=$(POWER_OPEN_DIR)/open_gate.odb \
+	  openroad -exit -no_init -no_splash -threads 3 $(POWER_SCRIPTS)open_gate.tcl
+	! $(MAKE) --no-print-directory -f $(POWER_MK) power POWER_DB=$(POWER_OPEN_DIR)/open_gate.odb \
+	  POWER_STAGE=$(POWER_STAGE)-open-gate POWER_REPORT=$(POWER_OPEN_DIR)/open-gate.rpt \
+	  > $(POWER_OPEN_DIR)/make.log 2>&1
+	grep '^Idle  ' $(POWER_OPEN_DIR)/open-gate.rpt
+	grep -q '^Idle ratio: FAIL' $(POWER_OPEN_DIR)/open-gate.rpt
+	@echo "power-gate-fails: the idle ratio failed with $(POWER_OPEN_GATE) held open"

@@ -47,70 +47,186 @@ foreach vt [dict keys $vts] {
 }
 read_liberty $lib_dir/fakeram_256x64.lib
 read_liberty $lib_dir/fakeram_256x128.lib
-read_verilog $netlist
-link_design band_detector
+
+# design, from the netlist or from a laid-out database
+set database [expr {[info exists ::env(POWER_DB)] ? $::env(POWER_DB) : ""}]
+set spef [expr {[info exists ::env(POWER_SPEF)] ? $::env(POWER_SPEF) : ""}]
+if {$database eq ""} {
+  read_verilog $netlist
+  link_design band_detector
+} else {
+  read_db $database
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[string first / $name] >= 0 && ![$inst rename [string map {/ .} $name]]} {
+      fail "$name cannot take the name that the SAIF gives it"
+    }
+  }
+}
+
+# a tree exists once buffers hang on the core_clk port
+set tree_buffers 0
+if {$database ne ""} {
+  foreach pin [sta::net_load_pins [get_nets core_clk]] {
+    if {[string match BUF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      incr tree_buffers
+    }
+  }
+}
+set ::clock_tree_built [expr {$tree_buffers > 0}]
 read_sdc constraints/func.sdc
 
-# Clock pins would take the clock's full rate in place of the window's own
-# toggles, so the clocks are removed. The pins on the clock ports' own nets
-# then keep the zero slew of an ideal clock, because the driving cell of the
-# constraints would give them several hundred picoseconds through the
-# unbuffered net.
-delete_clock [all_clocks]
-foreach clock {core_clk ring_clk} {
-  set_assigned_transition 0 [sta::net_load_pins [get_nets $clock]]
+# parasitics: a SPEF of the database, extraction of its routing, or
+# placement estimates
+# The clocks are propagated while the wires are estimated, because ideal
+# clock nets get no estimate.
+set routed 0
+if {$database eq ""} {
+  set parasitics "none (synthesized netlist)"
+} else {
+  set platform $::env(FLOW_HOME)/platforms/asap7
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set_propagated_clock [all_clocks]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+      incr routed
+    }
+  }
+  if {[catch {
+    if {$spef ne ""} {
+      read_spef $spef
+      set parasitics "read from $spef"
+    } elseif {$routed > 0} {
+      define_process_corner -ext_model_index 0 X
+      extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+      write_spef $power_dir/extracted.spef
+      read_spef $power_dir/extracted.spef
+      set parasitics "extracted from $routed routed nets with rcx_patterns.rules"
+    } else {
+      estimate_parasitics -placement
+      set parasitics "estimated from placement (no routing in the database)"
+    }
+  } message]} {
+    fail "parasitics: $message"
+  }
 }
 set scene [sta::cmd_scene]
 
-# clock trunk: nets from the clock pins through buffers, and what they feed
-set trunk_nets {}
+# every net that drives a load must carry wire capacitance
+if {$database ne ""} {
+  set bare 0
+  set loaded 0
+  foreach net [get_nets *] {
+    if {[llength [sta::net_load_pins $net]] == 0} {
+      continue
+    }
+    incr loaded
+    if {[$net wire_capacitance $scene max] <= 0.0} {
+      incr bare
+    }
+  }
+  if {$loaded == 0 || $bare > 0.01 * $loaded} {
+    fail "$bare of $loaded nets have no wire capacitance after the parasitics step"
+  }
+}
+
+# clock slews
+if {$database eq ""} {
+  # Clock pins would take the clock's full rate in place of the window's own
+  # toggles, so the clocks are removed. The pins on the clock ports' own nets
+  # then keep the zero slew of an ideal clock, because the driving cell of
+  # the constraints would give them several hundred picoseconds through the
+  # unbuffered net.
+  delete_clock [all_clocks]
+  foreach clock {core_clk ring_clk} {
+    set_assigned_transition 0 [sta::net_load_pins [get_nets $clock]]
+  }
+  set clocking "removed, zero slew on the clock ports' nets, gated branches at the slews of their gates"
+} elseif {$::clock_tree_built} {
+  set clocking "propagated through the tree, which starts in [expr {$tree_buffers == 1 ? "one buffer" : "$tree_buffers buffers"}] on the core_clk port"
+} else {
+  # Without a tree a gate drives hundreds of flops through one net, and the
+  # slew of several nanoseconds would cap the activity of every pin on it.
+  # The clocks therefore stay ideal, at zero slew.
+  unset_propagated_clock [all_clocks]
+  set clocking "ideal at zero slew (no clock tree in the database)"
+}
+
+# clock tree: nets from the clock pins through buffers and clock gates, and
+# what they feed. The trunk is the part ahead of the first gate.
 set trunk_cells {}
 set trunk_gates {}
+set branch_cells {}
 set free_flops {}
 set trunk_cap {core_clk 0.0 ring_clk 0.0}
+set port_wire_cap {core_clk 0.0 ring_clk 0.0}
 set gates_by_clock {core_clk {} ring_clk {}}
 set flops_by_clock {core_clk {} ring_clk {}}
 foreach clock {core_clk ring_clk} {
-  set pending [list [get_nets $clock]]
+  if {$database ne ""} {
+    dict set port_wire_cap $clock [expr {[[get_nets $clock] wire_capacitance $scene max] * 1e15}]
+  }
+  set pending [list [list [get_nets $clock] 0]]
   while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
+    lassign [lindex $pending 0] net gated
     set pending [lrange $pending 1 end]
-    lappend trunk_nets [get_full_name $net]
     foreach pin [sta::net_load_pins $net] {
       set cell [get_cells -of_objects $pin]
       set master [get_property $cell ref_name]
-      set port [get_lib_pins [get_name [get_property $cell liberty_cell]]/[get_property $pin lib_pin_name]]
+      set pin_name [get_property $pin lib_pin_name]
+      set port [get_lib_pins [get_name [get_property $cell liberty_cell]]/$pin_name]
       if {[get_full_name $net] eq $clock} {
         dict set trunk_cap $clock [expr {[dict get $trunk_cap $clock] + [get_property $port capacitance]}]
       }
-      switch -glob -- $master {
-        BUF* - INV* - HB* {
-          lappend trunk_cells $cell
-          lappend pending [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      switch -glob -- $master/$pin_name {
+        BUF*/A - INV*/A - HB*/A {
+          if {$gated} {
+            lappend branch_cells $cell
+          } else {
+            lappend trunk_cells $cell
+          }
+          lappend pending [list [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] $gated]
         }
-        ICG* {
-          lappend trunk_gates $cell
-          dict lappend gates_by_clock $clock $cell
+        ICG*/CLK {
+          if {$gated} {
+            lappend branch_cells $cell
+          } else {
+            lappend trunk_gates $cell
+            dict lappend gates_by_clock $clock $cell
+          }
+          lappend pending [list [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] 1]
         }
-        DFF* - SDF* {
-          lappend free_flops $cell
-          dict lappend flops_by_clock $clock $cell
+        DFF*/CLK - SDF*/CLK {
+          if {!$gated} {
+            lappend free_flops $cell
+            dict lappend flops_by_clock $clock $cell
+          }
         }
-        fakeram* {
+        fakeram*/clk {
         }
         default {
-          fail "$clock reaches [get_full_name $pin] ($master), which is neither buffer, gate, flop nor macro"
+          fail "$clock reaches [get_full_name $pin] ($master), which is no buffer input or clock pin"
         }
       }
     }
   }
 }
+set tree_cells [concat $trunk_cells $trunk_gates $branch_cells]
 set flop_count [llength [get_cells -hierarchical -filter "ref_name =~ DFF* || ref_name =~ SDF*"]]
 set gate_count [llength [get_cells -hierarchical -filter "ref_name =~ ICG*"]]
 
-# the ungated clock nets that a pin drives are not counted by report_power
-set trunk_net_power [expr {[dict get $trunk_cap core_clk] * 1e-15 * $supply * $supply * 1e9 \
-  + [dict get $trunk_cap ring_clk] * 1e-15 * $supply * $supply * 1e8}]
+# The clock ports' own nets have no driving cell, so report_power leaves
+# them out. Their switching power is added at the clock rate.
+proc net_power {capacitance clock} {
+  global supply
+  return [expr {$capacitance * 1e-15 * $supply * $supply * [dict get {core_clk 1e9 ring_clk 1e8} $clock]}]
+}
+set trunk_net_power 0.0
+foreach clock {core_clk ring_clk} {
+  set trunk_net_power [expr {$trunk_net_power \
+    + [net_power [expr {[dict get $trunk_cap $clock] + [dict get $port_wire_cap $clock]}] $clock]}]
+}
 
 proc dynamic_power {cells} {
   global scene
@@ -163,10 +279,14 @@ foreach name [dict keys $windows] {
   set leakage [expr {$total_leakage - $macro_leakage}]
 
   # energies in pJ
+  set tree [dynamic_power $tree_cells]
   dict set measured $name [dict merge $result [dict create \
-    length $length dynamic_w $dynamic leakage_w $leakage \
+    length $length dynamic_w $dynamic leakage_w $leakage tree_w $tree \
     energy [expr {($dynamic + $leakage) * $length * 1e3}] \
+    leakage_energy [expr {$leakage * $length * 1e3}] \
+    tree_energy [expr {$tree * $length * 1e3}] \
     gates_w [dynamic_power $trunk_gates] buffers_w [dynamic_power $trunk_cells] \
+    branch_w [dynamic_power $branch_cells] \
     core_flops_w [dynamic_power [dict get $flops_by_clock core_clk]] \
     ring_flops_w [dynamic_power [dict get $flops_by_clock ring_clk]] \
     annotated $annotated]]
@@ -209,32 +329,54 @@ dict for {name values} $measured {
   }
 }
 
-# whole-frame figures
-set idle [dict get $measured idle.idle]
-set idle_power [expr {[dict get $idle energy] / [dict get $idle length] * 1e-3}]
-set figures [dict create idle [expr {$idle_power + $trunk_net_power}]]
-set increments {}
-dict for {workload settings} $workloads {
-  set vector_increment [expr {[dict get $measured $workload.vectors energy] - [dict get $measured $workload.reference energy]}]
-  dict set increments $workload vectors $vector_increment
-  set added 0.0
-  dict for {unit count} [dict get $settings count] {
-    if {$unit eq "vectors"} {
-      set increment $vector_increment
-    } else {
-      set window [dict get $measured $workload.$unit]
-      set share [expr {double([dict get $window vectors_in]) / $vectors_per_block_row}]
-      set increment [expr {([dict get $window energy] - $idle_power * [dict get $window length] * 1e3 \
-        - $share * $vector_increment) / [dict get $window rows]}]
+# Whole-frame figures of one part of the energy, with the power of the clock
+# ports' nets added. Leakage and the clock tree go through the same sums as
+# the total.
+proc frame_figures {key added_power} {
+  global measured workloads vectors_per_block_row
+  set idle [dict get $measured idle.idle]
+  set idle_power [expr {[dict get $idle $key] / [dict get $idle length] * 1e-3}]
+  set figures [dict create idle [expr {$idle_power + $added_power}]]
+  set increments {}
+  dict for {workload settings} $workloads {
+    set vector_increment [expr {[dict get $measured $workload.vectors $key] - [dict get $measured $workload.reference $key]}]
+    dict set increments $workload vectors $vector_increment
+    set added 0.0
+    dict for {unit count} [dict get $settings count] {
+      if {$unit eq "vectors"} {
+        set increment $vector_increment
+      } else {
+        set window [dict get $measured $workload.$unit]
+        set share [expr {double([dict get $window vectors_in]) / $vectors_per_block_row}]
+        set increment [expr {([dict get $window $key] - $idle_power * [dict get $window length] * 1e3 \
+          - $share * $vector_increment) / [dict get $window rows]}]
+      }
+      dict set increments $workload $unit $increment
+      set added [expr {$added + $count * $increment}]
     }
-    dict set increments $workload $unit $increment
-    set added [expr {$added + $count * $increment}]
+    dict set figures $workload [expr {$idle_power + $added_power + $added * 1e-3 / [dict get $settings period]}]
   }
-  dict set figures $workload [expr {$idle_power + $trunk_net_power + $added * 1e-3 / [dict get $settings period]}]
+  return [list $figures $increments]
 }
-set full [dict get $figures workload]
-set idle_ratio [expr {[dict get $figures idle] / $full}]
-set partial_ratio [expr {[dict get $figures partial] / $full}]
+
+if {[catch {
+  lassign [frame_figures energy $trunk_net_power] figures increments
+  lassign [frame_figures leakage_energy 0.0] leakage_figures
+  lassign [frame_figures tree_energy $trunk_net_power] tree_figures
+  set full [dict get $figures workload]
+  set idle_ratio [expr {[dict get $figures idle] / $full}]
+  set partial_ratio [expr {[dict get $figures partial] / $full}]
+} message]} {
+  fail "the figures cannot be computed: $message"
+}
+set idle [dict get $measured idle.idle]
+foreach {part values} [list total $figures leakage $leakage_figures "clock tree" $tree_figures] {
+  dict for {workload value} $values {
+    if {![string is double -strict $value] || $value != $value || $value <= 0.0 || $value > 1.0} {
+      fail "the $part figure of $workload is $value W"
+    }
+  }
+}
 
 # report
 proc uw {watts} {
@@ -245,27 +387,48 @@ set source $::env(POWER_SOURCE)
 if {[string first [pwd]/ $source] == 0} {
   set source [string range $source [string length [pwd]/] end]
 }
-set digest [string range [lindex [exec sha256sum $netlist] 0] 0 11]
+set design_file [expr {$database eq "" ? $netlist : $database}]
+set digest [string range [lindex [exec sha256sum $design_file] 0] 0 11]
+set written [clock format [file mtime $design_file] -format {%Y-%m-%d %H:%M} -gmt 1]
 set commit [string trim [exec git rev-parse --short HEAD]]
 set changed [expr {[string trim [exec git status --porcelain -- rtl tb design.json]] ne "" ? ", with uncommitted changes to rtl or tb" : ""}]
 set lines {}
 lappend lines "Standard-cell power at TT, 0.70 V, 25 C"
 lappend lines ""
-lappend lines "Netlist $source (stage $stage, sha256 $digest), written [clock format [file mtime $netlist] -format {%Y-%m-%d %H:%M} -gmt 1] UTC."
+if {$database eq ""} {
+  lappend lines "Netlist $source (stage $stage, sha256 $digest), written $written UTC."
+} else {
+  lappend lines "Database $source (stage $stage, sha256 $digest), written $written UTC."
+  lappend lines "Simulated netlist written from the database, without cells that have no signal pin (taps, fillers, decaps)."
+}
+lappend lines "Parasitics: $parasitics."
+lappend lines "Clocks: $clocking."
 lappend lines "Checkout $commit$changed, run [clock format [clock seconds] -format {%Y-%m-%d %H:%M} -gmt 1] UTC."
 lappend lines "Activity from gate-level simulation of the bench runs idle, partial and workload."
-if {$stage eq "synth"} {
+if {$database eq ""} {
   lappend lines "Estimates: synthesized netlist without layout or parasitics, SRAM macros left out (typical-only view)."
 } else {
   lappend lines "Estimates: SRAM macros left out (typical-only view)."
 }
 lappend lines ""
-lappend lines [format "%-14s %10s %8s %8s  %s" Figure "Power uW" Ratio Limit Result]
 set idle_result [expr {$idle_ratio <= $idle_limit ? "PASS" : "FAIL"}]
 set partial_result [expr {$partial_ratio <= $partial_limit ? "PASS" : "FAIL"}]
-lappend lines [format "%-14s %10s %7.1f%% %7.0f%%  %s" Idle [uw [dict get $figures idle]] [expr {100 * $idle_ratio}] [expr {100 * $idle_limit}] $idle_result]
-lappend lines [format "%-14s %10s %7.1f%% %7.0f%%  %s" "Partial load" [uw [dict get $figures partial]] [expr {100 * $partial_ratio}] [expr {100 * $partial_limit}] $partial_result]
-lappend lines [format "%-14s %10s %7.1f%%" "Full load" [uw $full] 100.0]
+set rows [list \
+  [list Idle idle [format %.1f%% [expr {100 * $idle_ratio}]] [format %.0f%% [expr {100 * $idle_limit}]] $idle_result] \
+  [list "Partial load" partial [format %.1f%% [expr {100 * $partial_ratio}]] [format %.0f%% [expr {100 * $partial_limit}]] $partial_result] \
+  [list "Full load" workload 100.0% "" ""]]
+lappend lines [format "%-14s %10s %8s %8s  %-6s %12s %15s %10s" Figure "Power uW" Ratio Limit Result \
+  "Leakage uW" "Clock tree uW" "Tree share"]
+foreach row $rows {
+  lassign $row label workload ratio limit result
+  set power [dict get $figures $workload]
+  set tree [dict get $tree_figures $workload]
+  lappend lines [format "%-14s %10s %8s %8s  %-6s %12s %15s %9.1f%%" $label [uw $power] $ratio $limit $result \
+    [uw [dict get $leakage_figures $workload]] [uw $tree] [expr {100.0 * $tree / $power}]]
+}
+lappend lines "The clock tree is every buffer and clock gate from the clock ports to the\
+ flops and macros, with the nets that they drive, and the ports' own nets.\
+ Its leakage is in the leakage column."
 lappend lines ""
 lappend lines "Idle, by part (uW)"
 lappend lines [format "  %-52s %8s" "leakage" [uw [dict get $idle leakage_w]]]
@@ -280,12 +443,20 @@ lappend lines [format "  %-52s %8s" "free-running flops on core_clk, $core_flops
 lappend lines [format "  %-52s %8s" "free-running flops on ring_clk, $ring_flops" [uw [dict get $idle ring_flops_w]]]
 lappend lines [format "  %-52s %8s" "clock gates on the ungated clocks, $core_gates and $ring_gates" [uw [dict get $idle gates_w]]]
 lappend lines [format "  %-52s %8s" "buffers on the ungated clocks, [llength $trunk_cells]" [uw [dict get $idle buffers_w]]]
-lappend lines [format "  %-52s %8s" "ungated core_clk net, [format %.0f [dict get $trunk_cap core_clk]] fF of pins" \
-  [uw [expr {[dict get $trunk_cap core_clk] * 1e-15 * $supply * $supply * 1e9}]]]
-lappend lines [format "  %-52s %8s" "ungated ring_clk net, [format %.0f [dict get $trunk_cap ring_clk]] fF of pins" \
-  [uw [expr {[dict get $trunk_cap ring_clk] * 1e-15 * $supply * $supply * 1e8}]]]
+lappend lines [format "  %-52s %8s" "buffers and gates below the first gate, [llength $branch_cells]" [uw [dict get $idle branch_w]]]
+foreach clock {core_clk ring_clk} {
+  set pins [dict get $trunk_cap $clock]
+  set wire [dict get $port_wire_cap $clock]
+  if {$database eq ""} {
+    set label "ungated $clock net, [format %.0f $pins] fF of pins"
+  } else {
+    set label "$clock port net, [format %.0f $pins] fF of pins, [format %.0f $wire] fF of wire"
+  }
+  lappend lines [format "  %-52s %8s" $label [uw [net_power [expr {$pins + $wire}] $clock]]]
+}
 set rest [expr {[dict get $figures idle] - [dict get $idle leakage_w] - [dict get $idle core_flops_w] \
-  - [dict get $idle ring_flops_w] - [dict get $idle gates_w] - [dict get $idle buffers_w] - $trunk_net_power}]
+  - [dict get $idle ring_flops_w] - [dict get $idle gates_w] - [dict get $idle buffers_w] \
+  - [dict get $idle branch_w] - $trunk_net_power}]
 lappend lines [format "  %-52s %8s" "everything else" [uw $rest]]
 lappend lines "Free-running flops: $core_flops on core_clk and $ring_flops on ring_clk, of $flop_count flops\
  ([format %.1f [expr {100.0 * ($flop_count - $core_flops - $ring_flops) / $flop_count}]]% behind clock gates)."

@@ -137,7 +137,9 @@ proc timescale_ps {path} {
 # start at $dumpvars, while DURATION and T0 run from time 0, so both are set
 # back to the window's length. Activity and duty are then the window's own.
 # The dump also counts one toggle on every net that is high at its start,
-# which is removed where the net stays high.
+# which is removed where the net stays high. A SAIF name cannot hold the
+# divider, even escaped, so every slash of a flat layout name becomes a dot,
+# and power.tcl renames the database's instances the same way.
 proc dut_saif {source target length} {
   set input [open $source]
   set output [open $target w]
@@ -151,7 +153,9 @@ proc dut_saif {source target length} {
       lappend stack NET
     }
     if {[keep_scope $stack]} {
-      if {[string match "(DURATION *" $text]} {
+      if {[string match "(INSTANCE *" $text]} {
+        set line [string map {/ .} $line]
+      } elseif {[string match "(DURATION *" $text]} {
         set line "(DURATION $length)"
       } elseif {[scan $line {%[ ](%s (T0 %d) (T1 %d) (TZ %d) (TX %d) (TB %d) (TC %d))} indent net low high floating unknown both count] == 8} {
         set low [expr {$length - $high - $floating - $unknown}]
@@ -162,6 +166,7 @@ proc dut_saif {source target length} {
         if {$low == 0 && $count == 1} {
           set count 0
         }
+        set net [string map {/ .} $net]
         set line "${indent}($net (T0 $low) (T1 $high) (TZ $floating) (TX $unknown) (TB $both) (TC $count))"
         incr nets
       }
