@@ -18,7 +18,7 @@ lock:
 	signoff lock
 
 bench-signoff:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 early: build/flow/place/band_detector.odb
 	signoff run $(CONFIG) --early build/flow/place/band_detector.odb --out build/signoff/early

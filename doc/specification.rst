@@ -438,6 +438,28 @@ its first stage.
 The budget leaves 20 ps against the insertion limit. Skew must stay at or
 below 80 ps at every corner.
 
+The tree is built in this order:
+
+#. A BUFx24 at the clock pin drives the six root gates (ICGx8DC) and a
+   second BUFx24, which carries the free-running sinks. No tree buffer
+   stands between the pin and a root gate.
+#. Each root gate drives one BUFx24 beside it, which drives the wire to its
+   group's tree. A gate that drives that wire itself is slower by over
+   100 ps at SS.
+#. Leaf gates drive their registers directly. A leaf gate with more than 16
+   sinks, or with sinks spread over more than 40 µm, is cloned, and each copy
+   takes the sinks of one region. A copy with more than 8 sinks is ICGx8DC.
+#. One tree is built on the free-running net and one on each root gate's
+   buffered net, with BUFx12 leaves and the wires estimated on M5.
+#. Each SRAM clock pin (25 fF) has a BUFx12 beside it, and one that is
+   clocked later than the lanes' latest register is moved one tree level up.
+#. The SAD lanes hold about 60% of the core_clk registers and set the
+   insertion delay. Inside each group, and then between the groups, each
+   branch is delayed by a chain of BUFx4 cells until its latest register
+   meets that of its siblings, but no later than the lanes' latest register.
+
+Clock nets are routed on M5 and M6.
+
 The flops that run free are the two tvalid flops, the six enable flops, the
 synchronizer and reset synchronizer stages and a few in the ring node. They are
 estimated at fewer than 50 of about 6,000 flops, well inside the 8% that may
@@ -745,6 +767,15 @@ over its limit.
 
 Both loads carry the whole vector field of every frame, 135 block rows of 240
 vectors (32,400 vectors), at the frame rate of the video.
+
+On a laid-out database (``make power POWER_DB=...``) the netlist is
+written from the database without taps, fillers and decaps, and the clock
+tree is propagated. Parasitics come from a given SPEF, from extraction on a
+routed database, or from the placement estimate, in that order, and the
+report says which. The clock tree's share (every buffer and gate from the
+clock pins to the sinks, with the nets they drive) is listed apart.
+``make power-gate-fails`` ties a root gate open in a copy of the database and
+must see the idle figure fail.
 
 A whole frame is too long to simulate at gate level, so the testbench runs
 shortened frames of full-width lines and the script takes windows of known
