@@ -441,22 +441,27 @@ below 80 ps at every corner.
 The tree is built in this order:
 
 #. A BUFx24 at the clock pin drives the six root gates (ICGx8DC) and a
-   second BUFx24, which carries the free-running sinks. No tree buffer
-   stands between the pin and a root gate.
+   BUFx12, which carries the free-running sinks. No tree buffer stands
+   between the pin and a root gate.
 #. Each root gate drives one BUFx24 beside it, which drives the wire to its
    group's tree. A gate that drives that wire itself is slower by over
    100 ps at SS.
-#. Leaf gates drive their registers directly. A leaf gate with more than 16
-   sinks, or with sinks spread over more than 40 µm, is cloned, and each copy
-   takes the sinks of one region. A copy with more than 8 sinks is ICGx8DC.
-#. One tree is built on the free-running net and one on each root gate's
-   buffered net, with BUFx12 leaves and the wires estimated on M5.
+#. Leaf gates below the root gates drive their registers directly. A leaf
+   gate with more than 16 sinks, or with sinks spread over more than 40 µm,
+   is cloned, and each copy takes the sinks of one region. A copy with more
+   than 8 sinks is ICGx8DC. The capture gates on the free-running net keep
+   one copy each and a tree behind them, because a tree ahead of them runs
+   in idle too.
+#. One tree is built on the free-running net, one behind each capture gate
+   and one on each root gate's buffered net, with BUFx12 leaves and the
+   wires estimated on M5.
 #. Each SRAM clock pin (25 fF) has a BUFx12 beside it, and one that is
    clocked later than the lanes' latest register is moved one tree level up.
 #. The SAD lanes hold about 60% of the core_clk registers and set the
    insertion delay. Inside each group, and then between the groups, each
-   branch is delayed by a chain of BUFx4 cells until its latest register
+   branch is delayed by a chain of BUFx2 cells until its latest register
    meets that of its siblings, but no later than the lanes' latest register.
+   A root gate's chain stands behind the gate, so that it stops with it.
 
 Clock nets are routed on M5 and M6.
 

@@ -115,17 +115,20 @@ proc clock_pin_loads {net} {
 }
 
 # leaf gates
-# Each gate below a root gate or on the free-running net drives its
-# registers with no tree. A gate with more sinks than one gate drives well
-# is cloned, and each copy takes the sinks of one region.
+# Each gate below a root gate drives its registers with no tree. A gate
+# with more sinks than one gate drives well is cloned, and each copy takes
+# the sinks of one region. The gates on the free-running net keep one copy
+# and a tree of their own, because a tree ahead of them runs in idle too.
+# Cloned across the die, they put 52 buffers on the free-running net.
 set leaf_fanout 16
 set leaf_span 40.0
 set leaf_strong_fanout 8
 set leaf_gates {}
+set free_gate_nets {}
 foreach net [clock_nets_below $free_net] {
   set driver [$net getFirstOutput]
   if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
-    lappend leaf_gates [$driver getInst]
+    lappend free_gate_nets [$net getName]
   }
 }
 foreach gate $root_gates {
@@ -201,8 +204,7 @@ puts $report "leaf gates [llength $leaf_gates], copies added $clones"
 # long wire to the centre of the group's tree. Driven by the gate itself,
 # the wire costs over 100 ps at SS.
 set drive_master [$db findMaster BUFx24_ASAP7_75t_L]
-$free_buffer swapMaster $drive_master
-set clock_nets [list core_clk_free]
+set clock_nets [list core_clk_free {*}$free_gate_nets]
 foreach gate $root_gates {
   set gate_net [[$gate findITerm GCLK] getNet]
   set tree_net [odb::dbNet_create $block "[$gate_net getName]_tree"]
@@ -221,8 +223,8 @@ foreach gate $root_gates {
 }
 
 # tree
-# Trees are built on the free-running net, on each root gate's net and on
-# the ring clock. The leaf gates' nets get none.
+# Trees are built on the free-running net and its gates' nets, on each root
+# gate's net and on the ring clock. The other leaf gates' nets get none.
 foreach net [clock_nets_below [[$block findBTerm ring_clk] getNet]] {
   lappend clock_nets [$net getName]
 }
@@ -250,7 +252,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set buffer [odb::dbInst_create $block $sram_buffer_master "[$inst getName]_clock"]
-  set buffered [odb::dbNet_create $block "[$inst getName]_clock"]
+  set buffered [odb::dbNet_create $block "[$inst getName]_clock_net"]
   $buffered setSigType CLOCK
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $buffered
@@ -318,10 +320,6 @@ proc report_latency {channel stage} {
 }
 
 report_latency $report tree
-if {[info exists ::env(CTS_TREE_ONLY)]} {
-  write_db [file rootname $output]_tree.odb
-  exit
-}
 
 # slow tree stages
 # A tree buffer or gate that takes more than 60 ps at SS drives a long or
@@ -371,9 +369,10 @@ report_latency $report resized
 # leaf gates come later than those on the tree itself. Two levels are
 # balanced from the latencies at SS: inside each group, the branches that
 # leave its drive buffer, and then the groups against each other, each by a
-# chain of delay buffers ahead of the early branch. Each pass counts more
-# delay per buffer than a buffer gives, and the next makes up the rest.
-set delay_master [$db findMaster BUFx4_ASAP7_75t_L]
+# chain of delay buffers ahead of the early branch. A root gate's chain
+# stands behind the gate, so that it stops with the gate. Each pass counts
+# more delay per buffer than a buffer gives, and the next makes up the rest.
+set delay_master [$db findMaster BUFx2_ASAP7_75t_L]
 set balance_tolerance 8.0
 set delay_buffers 0
 
@@ -437,10 +436,16 @@ proc balance_net {net step} {
   }
   set top [expr {min([tcl::mathfunc::max {*}[lmap branch $branches {lindex $branch 1}]], $balance_ceiling)}]
   foreach branch $branches {
-      lassign $branch load latest
+    lassign $branch load latest
     set count [expr {int(($top - $latest) / $step)}]
     if {$top - $latest > $balance_tolerance && $count > 0} {
-      add_delay $net [list $load] $count
+      set gate [$load getInst]
+      if {[string match ICG* [[$gate getMaster] getName]]} {
+        set gated [[$gate findITerm GCLK] getNet]
+        add_delay $gated [clock_pin_loads $gated] $count
+      } else {
+        add_delay $net [list $load] $count
+      }
     }
   }
 }
@@ -514,10 +519,6 @@ report_latency $report balanced
 source $sdc
 set_false_path -setup -from [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
-if {[info exists ::env(CTS_STOP)]} {
-  write_db [file rootname $output]_balanced.odb
-  exit
-}
 
 proc report_slack {channel stage} {
   foreach corner {ss ff} {
