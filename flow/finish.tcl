@@ -42,6 +42,19 @@ if {$empty > 0} {
 
 global_connect
 
+# Verilog gives nets and instances one name space, so a net named like an
+# instance (the SRAM clock buffers of earlier clock trees) is renamed before
+# the netlists are written.
+set instances {}
+foreach inst [$block getInsts] {
+  dict set instances [$inst getName] 1
+}
+foreach net [$block getNets] {
+  if {[dict exists $instances [$net getName]]} {
+    $net rename "[$net getName]_net"
+  }
+}
+
 # database and layout
 write_db $::env(FINISH_OUTPUT)
 file mkdir $final

@@ -12,3 +12,7 @@ place-clock-root,"same database; extra global route",global route,-0.124,-2.455,
 cts-first-tree,"place-clock-root database with input ports buffered by hand; stock tree, clock wires on M5",clock tree and repair,-0.041,-0.48,0.0156 (SS) / -0.0166 (FF),,,16567
 route-first-trial,"cts-first-tree database; M2 0.5, M3 0.3, M4 to M7 0.2 capacity cut",global route and repair,-0.061,-0.82,0.0072 (FF),0 (route),,16567
 place-power-timing,"RTL of 79a63c6: registers off the ungated clock, tracker result staged, SAD group copies kept",global placement and legalization,0.073,0.000,-0.252,,,7124
+place-root-blockage,"RTL of 31171ac; ports buffered; 32 x 12 um blockage at the clock pin during global placement",global placement and legalization,-1.149,,,,,
+place-root-blockage,"same; no blockage",global placement and legalization,0.074,,,,,
+cts-balanced-tree,"placed database of 131c9a3; tree from the root gates outward, balanced to the SAD lanes",clock tree and repair,0.0053,0.000,0.0023 (FF),,,16352
+route-balanced-tree,"cts-balanced-tree database; M2 0.5, M3 0.3, M4 to M7 0.2 capacity cut",global route and repair,0.0183,0.000,0.0144 (FF),0 (route),,
