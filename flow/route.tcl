@@ -69,7 +69,7 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 15 -max_buffer_percent 40
 set_dont_use $hold_cells
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement {1000 200}
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
 check_placement
 estimate_parasitics -global_routing
