@@ -20,10 +20,12 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram_256x128"
 
+# synthesis names the wanted toggle after the synchronizer input that it
+# drives (u_wanted_sync.async_in), hence the wider pattern
 [[crossing]]
 scheme = "synchroniser"
-from = ["*config_sync.request", "*config_sync.acknowledge", "*config_sync.wanted",
-        "*status_sync.request", "*status_sync.acknowledge", "*status_sync.wanted"]
+from = ["*config_sync.request", "*config_sync.acknowledge", "*config_sync*wanted*",
+        "*status_sync.request", "*status_sync.acknowledge", "*status_sync*wanted*"]
 reason = "request, acknowledge and wanted toggles of the configuration and status transfers, each through a two-stage synchronizer"
 
 [[crossing]]
