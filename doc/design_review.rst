@@ -70,7 +70,7 @@ status gives the result and the commit or run that produced it.
        register that need not see each core_clk edge sits behind a root
        gate (*Power on the ungated clock*).
      - workload, partial and idle with the power script
-     - passes after the fix at 79a63c6: idle 11.8%, partial load 52.3% (power script, synthesized netlist, estimate; 28.1% and 61.3% before)
+     - passes on the synthesized netlist after the fix at 79a63c6 (idle 11.8%, partial load 52.3%, estimate; 28.1% and 61.3% before), fails on the routed design with the tree of 35d8440 (28.8% and 61.8%, extracted), where 52 buffers on the free-running clock take 411 µW at idle. The tree of 3ac7dae gives 16.8% and 55.4% at placement (cts-idle-power)
    * - R6
      - At SS a root gate (23 to 30 ps), an ICGx1 leaf gate driving its
        registers (168 to 213 ps) and a 300 ps LVT tree add up to 355 to 450 ps
@@ -82,7 +82,7 @@ status gives the result and the commit or run that produced it.
        lanes had no leaf gates, and their enable from C2 is held to the same
        leaf budget.
      - clock-tree latency report
-     - fails: first tree 437 to 546 ps at SS (cts-first-tree)
+     - passes on the routed design of 2a6e788, extracted, nominal: insertion 339.3 ps at SS, 256.8 at TT and 220.2 at FF, skew 70.0, 51.3 and 49.0 ps (make targets; route-balanced-tree). The first tree reached 437 to 546 ps (cts-first-tree)
    * - R7
      - The strip under the 84 µm macros is 59 µm tall and at most 113 µm
        long (about 6,400 µm²), against 4,100 to 4,700 µm² of lanes, tree and

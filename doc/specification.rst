@@ -482,7 +482,33 @@ less than the other inputs of their stream.
 Floorplan
 ---------
 
-The outline is a plan figure until RTL freeze. Standard cells are estimated at
+The RTL is frozen, and with it the outline, which the flow derived from the
+figures below:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Die
+     - Core
+   * - Width
+     - 210.816 µm
+     - 206.496 µm
+   * - Height
+     - 153.360 µm
+     - 149.040 µm
+   * - Area
+     - 32,331 µm²
+     - 30,776 µm²
+   * - Aspect ratio
+     - 1.375 to 1
+     - 1.386 to 1
+
+Utilization of the routed design is 53.2% (cells, taps and macros over the
+core, without fill). From the freeze on, an RTL change needs a reason from a
+report, a review finding or a failing test. The RTL last changed at 79a63c6.
+
+Standard cells were estimated at
 7,000 µm² after repair. The macros take 8,427 µm² (four 256x64 at 702 µm² and
 four 256x128 at 1,404 µm²). At 54% utilization, counted as cells and macros
 over the core area, the core needs (7,000 + 8,427) / 0.54 = 28,570 µm². At
