@@ -16,3 +16,4 @@ place-root-blockage,"RTL of 31171ac; ports buffered; 32 x 12 um blockage at the 
 place-root-blockage,"same; no blockage",global placement and legalization,0.074,,,,,
 cts-balanced-tree,"placed database of 131c9a3; tree from the root gates outward, balanced to the SAD lanes",clock tree and repair,0.0053,0.000,0.0023 (FF),,,16352
 route-balanced-tree,"cts-balanced-tree database; M2 0.5, M3 0.3, M4 to M7 0.2 capacity cut",global route and repair,0.0183,0.000,0.0144 (FF),0 (route),,
+route-balanced-tree,"same database; detailed route, fill and GDS, read by the full sign-off run",detailed route and sign-off,0.0165,0.000,-0.0128 (FF),0 (route),1 (sign-off drc),
