@@ -66,8 +66,9 @@ Open, each in `signoff/pending` with its figure:
   (`runs/cts-idle-power.rst`), and has not been routed yet. Idle is still
   over its 15%, and the free-running tree is the next work.
 - Hold on four scan and scan-port paths (at most 12.8 ps at FF) and slew on
-  eight register-ring pins (325.6 ps against 320 ps at SS). The scripted ECO
-  stage (`flow/eco.tcl`) repairs them on the routed database.
+  eight register-ring pins (325.6 ps against 320 ps at SS). They are for the
+  scripted ECO stage (`flow/eco.tcl`) on the routed database, which has not
+  yet completed a round on this design, and which runs no slew repair yet.
 - The all-modules mutant draw catches 25 of 30 (26 needed).
 - From the full `signoff run` (SIGNOFF FAIL, 22 checks passed): one DRC
   marker (V1.S.2 at 15.61, 78.13 µm), and the `rtl` check, where 62
