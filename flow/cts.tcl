@@ -204,7 +204,59 @@ puts $report "leaf gates [llength $leaf_gates], copies added $clones"
 # long wire to the centre of the group's tree. Driven by the gate itself,
 # the wire costs over 100 ps at SS.
 set drive_master [$db findMaster BUFx24_ASAP7_75t_L]
-set clock_nets [list core_clk_free {*}$free_gate_nets]
+set clock_nets $free_gate_nets
+
+# free-running tree
+# The free-running net runs in idle too, so its sinks get the smallest tree
+# that serves them: one buffer for the capture gates and one for the
+# free-running flops, each at the centre of its sinks, and the free buffer at
+# the centre of the two. Kept apart, the flops (early, with no gate and tree
+# behind them) are lifted by one delay chain for all of them. The tree
+# builder had built this net from BUFx12 cells, with a register tree and a
+# gate tree side by side and 30 buffers in all on the ungated clocks.
+set free_part_master [$db findMaster BUFx4_ASAP7_75t_L]
+set free_gates {}
+set free_flops {}
+foreach sink [clock_pin_loads $free_net] {
+  if {[string match ICG* [[[$sink getInst] getMaster] getName]]} {
+    lappend free_gates $sink
+  } else {
+    lappend free_flops $sink
+  }
+}
+set part_x 0
+set part_y 0
+set free_parts 0
+foreach {kind part} [list gates $free_gates flops $free_flops] {
+  if {[llength $part] == 0} {
+    continue
+  }
+  incr free_parts
+  set buffer [odb::dbInst_create $block $free_part_master clock_free_$kind]
+  set part_net [odb::dbNet_create $block core_clk_free_$kind]
+  $part_net setSigType CLOCK
+  [$buffer findITerm A] connect $free_net
+  [$buffer findITerm Y] connect $part_net
+  set sum_x 0
+  set sum_y 0
+  foreach sink $part {
+    lassign [$sink getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+    $sink disconnect
+    $sink connect $part_net
+  }
+  set x [expr {$sum_x / [llength $part]}]
+  set y [expr {$sum_y / [llength $part]}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr part_x $x
+  incr part_y $y
+  puts $report [format "free-running %s: %d sinks, buffer at %.1f %.1f um" $kind [llength $part] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+if {$free_parts > 0} {
+  $free_buffer setLocation [expr {$part_x / $free_parts}] [expr {$part_y / $free_parts}]
+}
 foreach gate $root_gates {
   set gate_net [[$gate findITerm GCLK] getNet]
   set tree_net [odb::dbNet_create $block "[$gate_net getName]_tree"]
@@ -223,8 +275,9 @@ foreach gate $root_gates {
 }
 
 # tree
-# Trees are built on the free-running net and its gates' nets, on each root
-# gate's net and on the ring clock. The other leaf gates' nets get none.
+# Trees are built on the capture gates' nets (the gates on the free-running
+# net), on each root gate's net and on the ring clock. The other leaf gates'
+# nets get none.
 foreach net [clock_nets_below [[$block findBTerm ring_clk] getNet]] {
   lappend clock_nets [$net getName]
 }
@@ -237,6 +290,27 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -repair_clock_nets -dont_use_dummy_load
 set_dont_use [get_lib_cells */$clock_buffers]
+
+# The ring clock runs at 100 MHz in idle too. The tree builder builds its
+# part ahead of the ring's clock gates from BUFx12 cells, whose own
+# switching power is about three times a BUFx4's, on nets of at most 31 fF;
+# they take the smaller size. The slow-stage pass below reaches only
+# core_clk.
+set ring_small 0
+set pending [list [[$block findBTerm ring_clk] getNet]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach load [clock_pin_loads $net] {
+    set inst [$load getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      $inst swapMaster $free_part_master
+      incr ring_small
+      lappend pending [[$inst findITerm Y] getNet]
+    }
+  }
+}
+puts $report "ring_clk tree ahead of the gates: $ring_small buffers set to BUFx4"
 
 # SRAM clock pins
 # A macro's clock pin carries 25 fF, which slows a tree leaf that also

@@ -62,7 +62,10 @@ report_slack $report "global route"
 flush $report
 
 # repair against global route wires
-repair_design
+# Slew and capacitance keep 10% in hand, because the routed design read up
+# to 325.6 ps against the 320 ps limit on extracted wires after a repair
+# with none.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
 set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
 unset_dont_use $hold_cells
