@@ -30,9 +30,16 @@ early: build/flow/place/band_detector.odb
 # it fails, and the target fails if any did.
 FINAL_DB := build/flow/final/band_detector.odb
 
+# The project's scripts run beside the sign-off run, on the same final
+# database, and each is run whatever the other's verdict.
 signoff: eco views
-	signoff run $(CONFIG) -j 8 --record --out build/signoff/full
-	$(MAKE) --no-print-directory signoff-scripts
+	@mkdir -p build/signoff
+	status=0; \
+	$(MAKE) --no-print-directory signoff-scripts > build/signoff/scripts.log 2>&1 & scripts=$$!; \
+	signoff run $(CONFIG) -j 8 --record --out build/signoff/full || status=1; \
+	wait $$scripts || status=1; \
+	cat build/signoff/scripts.log; \
+	exit $$status
 
 signoff-scripts:
 	status=0; \
