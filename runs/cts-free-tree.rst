@@ -70,3 +70,50 @@ load if nothing else moved. The project's power script on the routed
 design gives the figure that counts. Trials p6 and p7 (the same splits
 without keeping gates and flops apart) were stopped once p5 showed the
 cause.
+
+Result in the flow
+------------------
+
+``make signoff`` from a clean checkout of 7ae38e5 built the tree of p8
+(``flow/cts.tcl`` of ab238cd). From the stage's report:
+
+.. code-block:: text
+
+   free-running gates: 9 sinks, buffer at 47.8 80.3 um
+   free-running flops: 24 sinks, buffer at 77.5 64.2 um
+   balanced core_clk latency (ps)
+   all                  ss       7443    317.9    393.3     75.4
+   repaired ss setup wns 23.2 tns 0.0 hold wns 11.0 tns 0.0
+   repaired ff setup wns 278.0 tns 0.0 hold wns 2.6 tns 0.0
+
+``make power`` on that CTS database (placement parasitics, TT), run from a
+working copy whose testbench had edits under way, which its report notes;
+the figure on the routed design comes from the clean checkout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - p2 (µW)
+     - flow, p8 (µW)
+     - Ratio
+     - Limit
+   * - Idle
+     - 271.4
+     - 235.4
+     - 14.6%
+     - 15%
+   * - Partial load
+     - 897.3
+     - 874.2
+     - 54.2%
+     - 60%
+   * - Full load
+     - 1,619.7
+     - 1,612.3
+     - 100%
+     -
+
+The 25 buffers on the ungated clocks take 140.3 µW at idle. The margin to
+the idle limit is 6 µW at placement, so the figure on the routed design
+decides.
