@@ -751,8 +751,9 @@ package band_test_pkg;
         // not found in frame 8, then in frames 11 to 13, while the text moves on; the same strokes in
         // every row, since a change of glyph line could start a run
         frame.add_band(24, 32, scroll(61, 4), 61, index == 8 || index >= 11 && index <= 13, 0);
-        // a static caption that is not found from frame 11
-        frame.add_band(72, 20, scroll(62, 0), 62, index >= 11, 0);
+        // a static caption that is not found from frame 11. It stands one row lower in frame 8, so that the
+        // field of frame 9 has block row 4 outside its range while the table before had it inside.
+        frame.add_band(index == 8 ? 73 : 72, 20, scroll(62, 0), 62, index >= 11, 0);
         // a speed jump in frames 8 to 10
         frame.add_band(104, 32, scroll(63, index >= 8 && index <= 10 ? -9 : 3), 63);
         field = new_field(frame);
@@ -774,6 +775,11 @@ package band_test_pkg;
           8, 9: begin
             expect_scene(locking >= 0 && model.slot(locking).locked, "band at row 24 locked over one frame not found");
             expect_scene(locking >= 0 && model.slot(locking).speed == speed_before, "band at row 24 kept its speed over one frame not found");
+            if (index == 9) begin
+              expect_scene(slot_at(73) >= 0 && model.slot(slot_at(73)).locked, "caption locked at rows 73 to 93");
+              expect_scene(model.block_row_slot(4) == -1 && model.block_row_slot(5) == slot_at(73),
+                           "block row 4 left to no band, block row 5 to the caption");
+            end
           end
           10: expect_scene(slot_at(104) >= 0 && model.slot(slot_at(104)).locked, "band at row 104 locked through two misses");
           11: expect_scene(slot_at(104) >= 0 && !model.slot(slot_at(104)).locked, "band at row 104 dropped after three misses");

@@ -1,20 +1,24 @@
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-BUILD := $(ROOT)/build/tb
+BUILD ?= $(ROOT)/build/tb
 PROGRAM := $(BUILD)/obj/Vband_detector_tb
 
-RTL := $(shell cd $(ROOT) && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-BENCH := $(shell cd $(ROOT) && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+# RTL_DIR may point at a copy of rtl/, for a bench run on a changed design
+RTL_DIR ?= $(ROOT)/rtl
+RTL := $(patsubst rtl/%,$(RTL_DIR)/%,$(shell cd $(ROOT) && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+BENCH := $(addprefix $(ROOT)/,$(shell cd $(ROOT) && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))'))
 MODELS := $(wildcard $(ROOT)/tb/models/*.sv)
 RUNS := workload partial idle ring bands tracker override errors gaps core_reset ring_reset both_resets
+
+BUILD_JOBS ?= 3
 
 # the same build as sign-off: X starts and assignments random, -O1
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps --top-module band_detector_tb \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY \
-  --x-initial unique --x-assign unique -j 3 --Mdir $(BUILD)/obj
+  --x-initial unique --x-assign unique -j $(BUILD_JOBS) --Mdir $(BUILD)/obj
 MAKE_FLAGS := OPT_FAST=-O1 OPT_GLOBAL=-O1
 RUN_ARGS ?=
 
-.PHONY: bench build $(addprefix run-,$(RUNS))
+.PHONY: bench build bench-ranges-fails $(addprefix run-,$(RUNS))
 
 # a run passes when its last line is BENCH PASS and it printed no error
 bench: $(addprefix run-,$(RUNS))
@@ -28,10 +32,27 @@ bench: $(addprefix run-,$(RUNS))
 
 build: $(PROGRAM)
 
-$(PROGRAM): $(addprefix $(ROOT)/,$(RTL) $(BENCH)) $(MODELS) $(ROOT)/design.json
+$(PROGRAM): $(RTL) $(BENCH) $(MODELS) $(ROOT)/design.json
 	mkdir -p $(BUILD)
 	cd $(ROOT) && verilator $(VERILATOR_FLAGS) -MAKEFLAGS "$(MAKE_FLAGS)" $(MODELS) $(RTL) $(BENCH) > $(BUILD)/build.log 2>&1 \
 	  || { tail -n 30 $(BUILD)/build.log; exit 1; }
 
 $(addprefix run-,$(RUNS)): run-%: $(PROGRAM)
 	-cd $(ROOT) && timeout 600 $(PROGRAM) +test=$* $(RUN_ARGS) +period_ns=1 > $(BUILD)/run.$*.log 2>&1
+
+# The tracker run must fail on a copy of the RTL whose override loads its
+# block-row ranges only in the update cycle, so that a field keeps the ranges
+# of the table before. It fails at block row 4 of the field of frame 9.
+BROKEN := $(BUILD)/broken
+
+bench-ranges-fails:
+	rm -rf $(BROKEN) && mkdir -p $(BROKEN) && cp -r $(ROOT)/rtl $(BROKEN)/rtl
+	sed -i 's/settle <= {settle\[1:0\], table_update};/settle <= {settle[1:0], !table_update};/' $(BROKEN)/rtl/vector_override.sv
+	grep -q '!table_update}' $(BROKEN)/rtl/vector_override.sv
+	$(MAKE) -f $(ROOT)/tb/tb.mk build BUILD=$(BROKEN) RTL_DIR=$(BROKEN)/rtl
+	-cd $(ROOT) && timeout 600 $(BROKEN)/obj/Vband_detector_tb +test=tracker +period_ns=1 > $(BROKEN)/run.tracker.log 2>&1
+	@if grep -q 'field of frame 9, block row 4' $(BROKEN)/run.tracker.log; then \
+	  echo "tracker run fails on the broken copy, as it must"; \
+	else \
+	  echo "tracker run did not fail at block row 4 of frame 9 on the broken copy"; exit 1; \
+	fi
