@@ -50,7 +50,8 @@ set report [open $build/reports/eco.rpt w]
 puts $report [slack_row before]
 flush $report
 set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
-set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]
+set hold [expr {min([sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] min]], \
+  [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]])}]
 if {$setup >= 0 && $hold >= 0} {
   puts $report "no violation, no change"
   close $report
