@@ -452,9 +452,14 @@ The tree is built in this order:
    than 8 sinks is ICGx8DC. The capture gates on the free-running net keep
    one copy each and a tree behind them, because a tree ahead of them runs
    in idle too.
-#. One tree is built on the free-running net, one behind each capture gate
-   and one on each root gate's buffered net, with BUFx12 leaves and the
-   wires estimated on M5.
+#. The free-running net has no built tree, because every buffer on it runs
+   in idle. One BUFx4 drives the capture gates and one drives the
+   free-running flops, each at the centre of its sinks, and both hang on
+   the BUFx12. The slow-stage pass may size each up twice.
+#. One tree is built behind each capture gate, one on each root gate's
+   buffered net and one on ring_clk, with BUFx12 leaves and the wires
+   estimated on M5. The ring_clk buffers ahead of the ring's gates are then
+   set to BUFx4, since that clock also runs in idle.
 #. Each SRAM clock pin (25 fF) has a BUFx12 beside it, and one that is
    clocked later than the lanes' latest register is moved one tree level up.
 #. The SAD lanes hold about 60% of the core_clk registers and set the
