@@ -91,7 +91,12 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+# New and resized cells keep one site clear on each side, so that they take
+# no pin access from their neighbours. Without it the router stopped on a
+# scan flop's SE pin with no access point (DRT-1231).
+set_placement_padding -global -left 1 -right 1
 detailed_placement
+set_placement_padding -global -left 0 -right 0
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
@@ -118,7 +123,33 @@ dict for {name net} $nets {
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
 puts $report "[llength $changed] cells added or resized, [dict size $nets] nets rerouted"
 
-detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+# Should the router still stop on a pin with no access point, the wires of
+# every signal net within 3 um of a changed cell are torn up as well, and it
+# runs once more.
+if {[catch {detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1} message]} {
+  set reach [expr {3 * [$block getDbUnitsPerMicron]}]
+  set torn 0
+  foreach inst $changed {
+    set box [$inst getBBox]
+    foreach other [$block getInsts] {
+      set near [$other getBBox]
+      if {[$near xMax] < [$box xMin] - $reach || [$near xMin] > [$box xMax] + $reach ||
+          [$near yMax] < [$box yMin] - $reach || [$near yMin] > [$box yMax] + $reach} {
+        continue
+      }
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr torn
+        }
+      }
+    }
+  }
+  puts $report "detailed route stopped ($message), $torn more nets torn up"
+  flush $report
+  detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+}
 set antennas [check_antennas -report_file $build/reports/eco_antenna.rpt]
 for {set round 0} {$antennas > 0 && $round < 3} {incr round} {
   repair_antennas -iterations 5 -ratio_margin 20
