@@ -17,3 +17,5 @@ place-root-blockage,"same; no blockage",global placement and legalization,0.074,
 cts-balanced-tree,"placed database of 131c9a3; tree from the root gates outward, balanced to the SAD lanes",clock tree and repair,0.0053,0.000,0.0023 (FF),,,16352
 route-balanced-tree,"cts-balanced-tree database; M2 0.5, M3 0.3, M4 to M7 0.2 capacity cut",global route and repair,0.0183,0.000,0.0144 (FF),0 (route),,
 route-balanced-tree,"same database; detailed route, fill and GDS, read by the full sign-off run",detailed route and sign-off,0.0165,0.000,-0.0128 (FF),0 (route),1 (sign-off drc),
+route-free-tree,"clean checkout of 7ae38e5; p8 free-running tree; repair_design with 10% slew and capacitance margin",global route and repair,0.0183,0.000,0.0146 (FF),0 (route),,
+route-free-tree,"same; detailed route, fill and GDS, read by the full sign-off run (ECO round stopped with DRT-1231)",detailed route and sign-off,0.0642,0.000,-0.0011 (FF),0 (route),0 (sign-off drc),

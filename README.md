@@ -8,40 +8,45 @@ flat ASAP7 block with eight SRAM macros, timed for 1.0 GHz at the slow corner,
 with a register ring on its own 100 MHz clock. The block is flat, so the
 sign-off command's own timing is the flat timing.
 
-![Routed design](runs/route-balanced-tree.png)
+![Routed design](runs/route-free-tree.png)
 
-The design is **not signed off**. It is laid out to GDS and has been through
-one full `signoff run`, whose figures are in `runs/signoff.csv`; every miss
-stands in `signoff/pending` with its figure (see Status).
+The design is **not signed off**. `make signoff` from a clean checkout built
+it through synthesis and layout to GDS, and stopped in its ECO round. The
+full `signoff run` (figures in `runs/signoff.csv`) and the project's scripts
+were then started by hand on the routed design, and every miss stands in
+`signoff/pending` with its figure (see Status).
 
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`).
-The routed design (route-balanced-tree) was built with the clock tree of
-35d8440 and the routing and finish stages of f111158, and the full sign-off
-run read it. Figures that rest on the typical-only SRAM views are estimates.
+The routed design is that of `runs/route-free-tree.rst`: `make signoff` from
+a clean checkout of 7ae38e5, with the ECO stage and testbench of 9f6dc95.
+Its ECO round stopped in the router (DRT-1231), so the sign-off run, the
+target scripts and the power run read the routed design before the ECO
+round. Figures that rest on the typical-only SRAM views are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk setup | 1.0 GHz at SS, 0.63 V, 100 C | met in func and shift at SS, TT and FF: +16.5 ps at SS, +187.2 at TT, +256.6 at FF (func) | signoff run, route-balanced-tree |
-| Hold | no negative slack | -2.7 ps at SS, -0.6 ps at TT, -12.8 ps at FF, on scan inputs of the override and ring registers and at scan_out[15]; every other endpoint met | signoff run, route-balanced-tree |
-| Core clock insertion | at most 350 ps | 339.3 ps at SS, 256.8 at TT, 220.2 at FF (extracted, nominal) | make targets, route-balanced-tree |
-| Core clock skew | at most 80 ps | 70.0 ps at SS, 51.3 at TT, 49.0 at FF (all 7,443 register clock pins) | make targets, route-balanced-tree |
-| Cells | about 50,000 | 45,082 logic cells in sign-off's count, 54,138 with taps, clock and hold buffers | signoff run and make targets, route-balanced-tree |
-| SLVT share | at most 28% of cells | 0% | make targets, route-balanced-tree |
-| Clock-gated flops | at least 92% | 99.3% (7,793 of 7,845) | make targets, route-balanced-tree |
-| Utilization | 54% | 53.2% (cells, taps and macros over the core) | make targets, route-balanced-tree |
-| Outline | about 1.4 to 1 | core 206.5 by 149.0 µm (1.386), die 210.8 by 153.4 µm (1.375) | make targets, route-balanced-tree |
-| Routing | clean, M1 to M7 for signals | no router marker, no antenna violation; sign-off routing check 5 of 5 | route-balanced-tree, signoff run |
-| Static IR drop | at most 3% per rail | 1.20% (8.4 mV, static, full-load workload with the SRAMs at their stated power, fed over the M9 pins) | signoff run, route-balanced-tree |
-| Idle power | at most 15% of full load | 28.8% (520.1 µW against 1,807.9 µW, extracted), misses: 52 buffers on the free-running clock take 411 µW. The tree of 3ac7dae gives 16.8% at placement (cts-idle-power) | make power, route-balanced-tree |
-| Partial-load power | at most 60% of full load | 61.8% (1,118.0 µW, extracted), misses; 55.4% with the tree of 3ac7dae at placement (cts-idle-power) | make power, route-balanced-tree |
+| core_clk setup | 1.0 GHz at SS, 0.63 V, 100 C | met in func and shift at SS, TT and FF: +64.2 ps at SS, +252.7 at TT, +310.0 at FF (func) | signoff run, route-free-tree |
+| Hold | no negative slack | -1.1 ps at FF on 2 endpoints (ring_in_data[3] to the ring's configuration register), in both modes; +3.5 ps at SS, +6.8 at TT | signoff run, route-free-tree |
+| Core clock insertion | at most 350 ps | 338.3 ps at SS, 267.6 at TT, 229.1 at FF (extracted, nominal) | make targets, route-free-tree |
+| Core clock skew | at most 80 ps | 69.3 ps at SS, 60.3 at TT, 59.5 at FF (all 7,443 register clock pins) | make targets, route-free-tree |
+| Clock-pin slew | at most 60 ps at TT (sign-off's bar for ASAP7) | 118.7 ps at 25 of 7,845 flops, the free-running flops; misses | signoff run, route-free-tree |
+| Cells | about 50,000 | 45,082 logic cells in sign-off's count, 54,256 with taps, clock and hold buffers | signoff run and make targets, route-free-tree |
+| SLVT share | at most 28% of cells | 0% | make targets, route-free-tree |
+| Clock-gated flops | at least 92% | 99.3% (7,793 of 7,845) | make targets, route-free-tree |
+| Utilization | 54% | 53.1% (cells, taps and macros over the core) | make targets, route-free-tree |
+| Outline | about 1.4 to 1 | core 206.5 by 149.0 µm (1.386), die 210.8 by 153.4 µm (1.375) | make targets, route-free-tree |
+| Routing | clean, M1 to M7 for signals | no router marker, no antenna violation; sign-off routing 5 of 5, DRC and LVS pass | route-free-tree, signoff run |
+| Static IR drop | at most 3% per rail | 1.20% on VDD, 1.17% on VSS (static, full-load workload, SRAMs at their stated power, fed over the M9 pins) | signoff run, route-free-tree |
+| Idle power | at most 15% of full load | 14.8% (226.9 µW against 1,537.1 µW, TT, extracted) | make power, route-free-tree |
+| Partial-load power | at most 60% of full load | 54.2% (833.3 µW) | make power, route-free-tree |
 | Throughput | 2 pixels a cycle | `pixels_per_cycle` 2.0 | bench workload |
 | Band update | at most 2,500 cycles | `band_update_cycles` 241 | bench workload |
 | Override latency | at most 4 cycles | `override_cycles` 4 | bench |
 | Coverage | 90% of lines and branches | 100% and 100%, three exclusions with reasons | signoff run |
 | Mutants | 85% of 30, 70% of 20 in control | 25 of 30 (one short), 18 of 20 | signoff run |
-| Scan | 16 chains, shift through each | 16 chains of 408 to 496 flops, every bit as expected | make scan-shift on the routed design |
+| Scan | 16 chains, shift through each | 16 chains of 408 to 496 flops, every bit as expected | make scan-shift, route-free-tree |
 | Reset | no control output unknown after reset | none, on the synthesized netlist and the RTL in Icarus | make xcheck |
 
 ## Status
@@ -53,34 +58,34 @@ by 153.360 µm.
 Closed: the specification (`doc/`), the reference model, the RTL of every
 unit, the self-checking testbench with its twelve runs and three figures,
 coverage, the constraints by mode, synthesis, floorplan, power grid, scan
-insertion, placement, the clock tree, global and detailed routing with no
-marker, fill and GDS, and the project's scripts for the clock, cell, outline,
-scan and reset targets, each seen to fail on a bad input.
+insertion, placement, the clock tree within its insertion and skew targets,
+global and detailed routing with no marker, fill and GDS, DRC and LVS, IR
+drop, the idle and partial-load power ratios, and the project's scripts for
+the clock, cell, outline, scan, reset and power targets, each seen to fail
+on a bad input.
 
-Open, each in `signoff/pending` with its figure:
+The full `signoff run` gave SIGNOFF FAIL with 22 checks passed. drc and
+electrical failed only because their pending rows had become stale, and the
+rows are now removed. The rest, each in `signoff/pending` with its figure:
 
-- Idle and partial-load power on the routed design (28.8% and 61.8% of full
-  load). The routed design carries the clock tree of 35d8440, whose
-  free-running net has 52 buffers. The tree of the current `flow/cts.tcl`
-  brings idle to 16.8% and partial load to 55.4% at placement
-  (`runs/cts-idle-power.rst`), and has not been routed yet. Idle is still
-  over its 15%, and the free-running tree is the next work.
-- Hold on four scan and scan-port paths (at most 12.8 ps at FF) and slew on
-  eight register-ring pins (325.6 ps against 320 ps at SS). They are for the
-  scripted ECO stage (`flow/eco.tcl`) on the routed database, which has not
-  yet completed a round on this design, and which runs no slew repair yet.
-- The all-modules mutant draw catches 25 of 30 (26 needed).
-- From the full `signoff run` (SIGNOFF FAIL, 22 checks passed): one DRC
-  marker (V1.S.2 at 15.61, 78.13 µm), and the `rtl` check, where 62
-  registers differ through registers that synthesis merged or recoded
-  (`equiv` and `gatesim` pass). The run's crossings failure (two wanted
-  toggles under the names that synthesis gives them) is mended in
-  `signoff/band_detector.toml`, and crossings now passes 6 of 6.
+- Clock-pin slew at the 24 free-running flops of core_clk (118.7 ps against
+  60 ps at TT). To keep idle power down, `flow/cts.tcl` drives them from
+  one BUFx6f whose net spans the die. Leaf buffers by region under it are
+  the fix, and they must fit within the 3.7 µW left under the idle limit.
+- Hold at FF, 1.1 ps short at two register-ring inputs. This is work for the
+  ECO stage (`flow/eco.tcl`). Its round on this design stopped in the
+  router with DRT-1231 on a scan flop's SE pin. The stage now pads the cells
+  it adds and tears up neighbouring nets on that error, and it has not yet
+  completed a round.
+- The all-modules mutant draw catches 25 of 30 (26 needed). None of the
+  five survivors shows at the ports for a legal stream.
+- The `rtl` check: 62 registers differ through registers that synthesis
+  merged or recoded (`equiv` and `gatesim` pass). A `[[retimed]]` entry
+  for them left 67 differing and was not kept.
 
-The full `signoff run` of this round read the routed design of
-`runs/route-balanced-tree.rst`. The bench runs take about 90 s of CPU
-under `signoff`, over the 40 s guide, and CI took 33 minutes on a loaded
-machine against its 20-minute aim.
+The bench runs take 46 to 57 s of CPU under `signoff`, depending on the
+machine's load, over the 40 s guide. CI took 26 minutes in a dry run,
+against its 20-minute aim.
 
 ## Use
 
