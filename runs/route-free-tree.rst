@@ -74,8 +74,13 @@ the second, and the third stopped:
 ``make signoff`` stopped there. The stage now keeps one site clear on each
 side of the cells it adds or resizes, and on that error tears up every
 signal net within 3 µm of them and routes once more (e330202). A second
-round with those changes was started on a copy of the finished database and
-had not finished when this record was written.
+round with those changes, on a copy of the finished database, changed 24
+cells (6 hold buffers, the rest resized) and stopped with the same DRT-1231
+on the same pin, so the padding is not the cure. Its retry, with 3,340 nets
+near the changed cells torn up, was still routing when this record was
+written. Whether that flop is one of the resized cells has not been checked;
+if it is, a resized master with no access point at that place would explain
+the error.
 
 Sign-off
 --------

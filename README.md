@@ -75,8 +75,8 @@ rows are now removed. The rest, each in `signoff/pending` with its figure:
 - Hold at FF, 1.1 ps short at two register-ring inputs. This is work for the
   ECO stage (`flow/eco.tcl`). Its round on this design stopped in the
   router with DRT-1231 on a scan flop's SE pin. The stage now pads the cells
-  it adds and tears up neighbouring nets on that error, and it has not yet
-  completed a round.
+  it adds and tears up neighbouring nets on that error. A second round still
+  stopped on the same pin, and its retry had not finished.
 - The all-modules mutant draw catches 25 of 30 (26 needed). None of the
   five survivors shows at the ports for a legal stream.
 - The `rtl` check: 62 registers differ through registers that synthesis
