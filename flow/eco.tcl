@@ -91,9 +91,9 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-# New and resized cells keep one site clear on each side, so that they take
-# no pin access from their neighbours. Without it the router stopped on a
-# scan flop's SE pin with no access point (DRT-1231).
+# New and resized cells keep one site clear on each side of their own, so
+# that they do not abut a neighbour's pins. This alone did not stop the
+# router's DRT-1231 below.
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
@@ -122,33 +122,62 @@ dict for {name net} $nets {
 }
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
 puts $report "[llength $changed] cells added or resized, [dict size $nets] nets rerouted"
+foreach inst $changed {
+  set name [$inst getName]
+  set was [expr {[dict exists $before $name] ? [dict get $before $name] : "new"}]
+  lassign [$inst getLocation] x y
+  puts $report [format "  %-60s %-24s was %-24s at %.3f %.3f" $name [[$inst getMaster] getName] $was \
+    [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
+}
+flush $report
 
-# Should the router still stop on a pin with no access point, the wires of
-# every signal net within 3 um of a changed cell are torn up as well, and it
-# runs once more.
-if {[catch {detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1} message]} {
-  set reach [expr {3 * [$block getDbUnitsPerMicron]}]
-  set torn 0
-  foreach inst $changed {
-    set box [$inst getBBox]
-    foreach other [$block getInsts] {
-      set near [$other getBBox]
-      if {[$near xMax] < [$box xMin] - $reach || [$near xMin] > [$box xMax] + $reach ||
-          [$near yMax] < [$box yMin] - $reach || [$near yMin] > [$box yMax] + $reach} {
-        continue
-      }
-      foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr torn
-        }
-      }
+# The router can stop on a pin with no access point (DRT-1231), on an
+# instance that the repair did not touch. The wires of every net on that
+# instance are then torn up too, and it runs again, up to four times.
+proc failed_pins {text} {
+  set pins {}
+  foreach {all pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    lappend pins $pin
+  }
+  return $pins
+}
+proc tear_up_instance {block pin} {
+  set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $name]]
+  }
+  if {$inst eq "NULL"} {
+    error "no instance $name for the pin without access $pin"
+  }
+  set torn {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      lappend torn [$net getName]
     }
   }
-  puts $report "detailed route stopped ($message), $torn more nets torn up"
+  return $torn
+}
+set attempt 0
+while {1} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [failed_pins $text]
+  if {[incr attempt] > 4 || [llength $pins] == 0} {
+    close $report
+    error "ECO detailed route stopped: $message"
+  }
+  foreach pin $pins {
+    set torn [tear_up_instance $block $pin]
+    puts $report "detailed route stopped on $pin without access point; torn up: $torn"
+  }
   flush $report
-  detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
 }
 set antennas [check_antennas -report_file $build/reports/eco_antenna.rpt]
 for {set round 0} {$antennas > 0 && $round < 3} {incr round} {
