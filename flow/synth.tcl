@@ -2,13 +2,13 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
-# The SAD search keeps a register copy of the new bin and of the lane
-# controls for each group of eight lanes, to bound fanout. The copies hold
-# equal values, so they are kept from being merged into one.
 yosys proc
-select -set copies w:*groups\[* %ci1 t:\$*dff* %i
-select -assert-min 8 @copies
-setattr -set keep 1 @copies
+
+# Every register is kept as written, neither merged with an equal one nor
+# recoded as a state machine, so that the RTL comparison pairs each flop by
+# name. This also keeps apart the SAD search's copies of the new bin and lane
+# controls for each group of eight lanes.
+setattr -set keep 1 t:\$*dff*
 
 # units stay modules, so that cells are counted and found by unit
 foreach unit $::env(SYNTH_UNITS) {
@@ -19,7 +19,7 @@ foreach unit $::env(SYNTH_UNITS) {
 # generic synthesis
 set synth_args [concat [env_var_or_empty SYNTH_ARGS] \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
-synth -flatten -run :fine {*}$synth_args
+synth -flatten -run :fine -nofsm {*}$synth_args
 synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
 chformal -remove
 delete t:\$print
@@ -59,6 +59,10 @@ foreach cell $::env(DONT_USE_CELLS) {
   lappend dont_use_args -dont_use $cell
 }
 dfflibmap -liberty $::env(FLOP_LIB) {*}$dont_use_args
+
+# mapped flops can no longer be merged, so the keep is lifted and unloaded
+# register bits are removed
+setattr -unset keep t:DFF*
 opt
 
 # logic
