@@ -441,7 +441,7 @@ below 80 ps at every corner.
 The tree is built in this order:
 
 #. A BUFx24 at the clock pin drives the six root gates (ICGx8DC) and a
-   BUFx12, which carries the free-running sinks. No tree buffer stands
+   BUFx6f, which carries the free-running sinks. No tree buffer stands
    between the pin and a root gate.
 #. Each root gate drives one BUFx24 beside it, which drives the wire to its
    group's tree. A gate that drives that wire itself is slower by over
@@ -455,13 +455,24 @@ The tree is built in this order:
 #. The free-running net has no built tree, because every buffer on it runs
    in idle. One BUFx4 drives the capture gates and one drives the
    free-running flops, each at the centre of its sinks, and both hang on
-   the BUFx12. The slow-stage pass may size each up twice.
+   the BUFx6f. The free-running flops lie in five places across the die,
+   so below their BUFx4 each group of at most 8 flops within 40 µm has a
+   BUFx2 of its own, which keeps their clock-pin slew under 60 ps at TT.
+   The slow-stage pass may size the BUFx4 cells up twice.
 #. One tree is built behind each capture gate, one on each root gate's
    buffered net and one on ring_clk, with BUFx12 leaves and the wires
    estimated on M5. The ring_clk buffers ahead of the ring's gates are then
-   set to BUFx4, since that clock also runs in idle.
+   set to BUFx4, and the two leaves of its free-running registers to
+   BUFx6f, since that clock also runs in idle.
+#. The nine capture gates are then moved beside their BUFx4. Left by their
+   registers, near both die edges, they put 79 fF of wire on that buffer,
+   which toggles in idle. The wire from each gate to its tree toggles only
+   while the gate is open.
 #. Each SRAM clock pin (25 fF) has a BUFx12 beside it, and one that is
    clocked later than the lanes' latest register is moved one tree level up.
+#. A core_clk tree buffer or gate slower than 60 ps at SS, or whose flops
+   see more than 52 ps of clock slew at SS before routing, is sized up,
+   twice at most.
 #. The SAD lanes hold about 60% of the core_clk registers and set the
    insertion delay. Inside each group, and then between the groups, each
    branch is delayed by a chain of BUFx2 cells until its latest register

@@ -77,7 +77,7 @@ set root_buffer [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_L] c
 [$root_buffer findITerm A] connect $port_net
 [$root_buffer findITerm Y] connect $root_net
 $root_buffer setLocation $pin_x $root_y
-set free_buffer [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] clock_free]
+set free_buffer [odb::dbInst_create $block [$db findMaster BUFx6f_ASAP7_75t_L] clock_free]
 [$free_buffer findITerm A] connect $root_net
 [$free_buffer findITerm Y] connect $free_net
 $free_buffer setLocation [expr {$pin_x + 3 * $dbu}] $root_y
@@ -224,6 +224,7 @@ foreach sink [clock_pin_loads $free_net] {
     lappend free_flops $sink
   }
 }
+
 set part_x 0
 set part_y 0
 set free_parts 0
@@ -253,6 +254,46 @@ foreach {kind part} [list gates $free_gates flops $free_flops] {
   incr part_x $x
   incr part_y $y
   puts $report [format "free-running %s: %d sinks, buffer at %.1f %.1f um" $kind [llength $part] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  if {$kind ne "flops"} {
+    continue
+  }
+
+  # free-running flop leaves
+  # The free-running flops lie in a few places across the die (the clock
+  # control's enables at the bottom edge, the edge unit's and the
+  # synchronizers' flops in the middle). On one buffer their clock pins saw
+  # 74 to 119 ps of slew at TT, over the specification's 60 ps, so each group
+  # of at most 8 flops within 40 um gets a BUFx2 of its own below the flops'
+  # buffer, and all stay behind one delay chain.
+  set saved [list $leaf_span $leaf_fanout]
+  set leaf_span 40.0
+  set leaf_fanout 8
+  set regions [split_sinks $part]
+  lassign $saved leaf_span leaf_fanout
+  set index 0
+  foreach region $regions {
+    incr index
+    set leaf [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] clock_free_flops_leaf$index]
+    set leaf_net [odb::dbNet_create $block core_clk_free_flops_leaf$index]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect $part_net
+    [$leaf findITerm Y] connect $leaf_net
+    set sum_x 0
+    set sum_y 0
+    foreach sink $region {
+      lassign [$sink getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+      $sink disconnect
+      $sink connect $leaf_net
+    }
+    set x [expr {$sum_x / [llength $region]}]
+    set y [expr {$sum_y / [llength $region]}]
+    $leaf setLocation $x $y
+    $leaf setPlacementStatus PLACED
+    puts $report [format "  leaf %d: %d flops, BUFx2 at %.1f %.1f um" $index [llength $region] \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
 }
 if {$free_parts > 0} {
   $free_buffer setLocation [expr {$part_x / $free_parts}] [expr {$part_y / $free_parts}]
@@ -291,11 +332,26 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
   -repair_clock_nets -dont_use_dummy_load
 set_dont_use [get_lib_cells */$clock_buffers]
 
+# capture gates
+# The capture gates are moved beside their buffer once their trees stand,
+# since the tree builder puts a gate back by its sinks. Where they sat by
+# their registers, that buffer's net ran to both die edges (79 fF, 43 uW in
+# idle). The wire from each gate to its tree toggles only while it is open.
+set capture_buffer [$block findInst clock_free_gates]
+if {$capture_buffer ne "NULL"} {
+  foreach sink $free_gates {
+    [$sink getInst] setLocation {*}[$capture_buffer getLocation]
+  }
+}
+
 # The ring clock runs at 100 MHz in idle too. The tree builder builds its
 # part ahead of the ring's clock gates from BUFx12 cells, whose own
 # switching power is about three times a BUFx4's, on nets of at most 31 fF;
-# they take the smaller size. The slow-stage pass below reaches only
-# core_clk.
+# they take the smaller size. A leaf buffer of the free-running ring
+# registers (up to 16 flops) takes BUFx6f, since on a BUFx4 their clock pins
+# came within 1 ps of the 60 ps slew limit. The slow-stage pass below
+# reaches only core_clk.
+set ring_leaf_master [$db findMaster BUFx6f_ASAP7_75t_L]
 set ring_small 0
 set pending [list [[$block findBTerm ring_clk] getNet]]
 while {[llength $pending]} {
@@ -304,13 +360,20 @@ while {[llength $pending]} {
   foreach load [clock_pin_loads $net] {
     set inst [$load getInst]
     if {[string match BUF* [[$inst getMaster] getName]]} {
-      $inst swapMaster $free_part_master
+      set buffer_net [[$inst findITerm Y] getNet]
+      set master $free_part_master
+      foreach sink [clock_pin_loads $buffer_net] {
+        if {![regexp {^(BUF|ICG)} [[[$sink getInst] getMaster] getName]]} {
+          set master $ring_leaf_master
+        }
+      }
+      $inst swapMaster $master
       incr ring_small
-      lappend pending [[$inst findITerm Y] getNet]
+      lappend pending $buffer_net
     }
   }
 }
-puts $report "ring_clk tree ahead of the gates: $ring_small buffers set to BUFx4"
+puts $report "ring_clk tree ahead of the gates: $ring_small buffers set to BUFx4, leaves of registers to BUFx6f"
 
 # SRAM clock pins
 # A macro's clock pin carries 25 fF, which slows a tree leaf that also
@@ -397,7 +460,9 @@ report_latency $report tree
 
 # slow tree stages
 # A tree buffer or gate that takes more than 60 ps at SS drives a long or
-# heavy net, so it gets the next size up, twice at most.
+# heavy net, so it gets the next size up, twice at most. So does one whose
+# flops see more than 52 ps of clock slew at SS here: routed, such a leaf's
+# flops reached the specification's 60 ps at TT.
 set next_size {
   BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
   BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
@@ -405,6 +470,7 @@ set next_size {
   ICGx5p33DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
 }
 set stage_limit 60.0
+set slew_limit 52.0
 foreach pass {1 2} {
   set resized 0
   foreach net [clock_nets_below $port_net] {
@@ -427,7 +493,14 @@ foreach pass {1 2} {
       continue
     }
     set delay [expr {[get_property $stage_output arrival_max_rise] - [get_property $stage_input arrival_max_rise]}]
-    if {$delay > $stage_limit} {
+    set sink_slew 0.0
+    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $stage_output] -filter "direction == input"] {
+      if {[get_property $pin is_register_clock] &&
+          ![string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        set sink_slew [expr {max($sink_slew, [get_property $pin slew_max])}]
+      }
+    }
+    if {$delay > $stage_limit || $sink_slew > $slew_limit} {
       $inst swapMaster [$db findMaster [dict get $next_size $master]]
       incr resized
     }
