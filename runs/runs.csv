@@ -19,3 +19,6 @@ route-balanced-tree,"cts-balanced-tree database; M2 0.5, M3 0.3, M4 to M7 0.2 ca
 route-balanced-tree,"same database; detailed route, fill and GDS, read by the full sign-off run",detailed route and sign-off,0.0165,0.000,-0.0128 (FF),0 (route),1 (sign-off drc),
 route-free-tree,"clean checkout of 7ae38e5; p8 free-running tree; repair_design with 10% slew and capacitance margin",global route and repair,0.0183,0.000,0.0146 (FF),0 (route),,
 route-free-tree,"same; detailed route, fill and GDS, read by the full sign-off run (ECO round stopped with DRT-1231)",detailed route and sign-off,0.0642,0.000,-0.0011 (FF),0 (route),0 (sign-off drc),
+cts-free-leaves,"route-free-tree placed database; p10: five BUFx2 leaves below the free-running flops' buffer",clock tree and repair,0.0493,0.000,0.0026 (FF),,,16333
+cts-free-leaves,"same; p13: p10 with a BUFx6f free buffer, BUFx6f ring leaves and the slow-stage slew rule",clock tree and repair,0.0224,0.000,0.0028 (FF),,,16336
+cts-free-leaves,"same; p14: p13 with the capture gates moved beside their buffer after the tree (taken into the flow)",clock tree and repair,0.0241,0.000,0.0028 (FF),,,16333
