@@ -41,10 +41,15 @@ module band_detector_tb;
 
   // The drivers write package variables from class code, which Verilator does
   // not count as a change for logic between the pins and the first flops of a
-  // netlist. The pins therefore follow them by a nonblocking copy 100 ps after
-  // each falling edge, and the resets on every change.
+  // netlist. The pins therefore follow them by a nonblocking copy at each
+  // falling edge, and the resets on every change. The copy takes the values
+  // driven for this edge, because every driver runs from a delay that ends on
+  // it, and Verilator resumes delays before the processes that the edge
+  // triggers.
   always @(negedge core_clk) begin
-    #0.1;
+    if (video_driver != null) begin
+      video_driver.step();
+    end
     pin_video_tdata <= tb_env_pkg::video_tdata;
     pin_video_tvalid <= tb_env_pkg::video_tvalid;
     pin_video_tuser <= tb_env_pkg::video_tuser;
@@ -56,7 +61,6 @@ module band_detector_tb;
   end
 
   always @(negedge ring_clk) begin
-    #0.1;
     pin_ring_in_data <= tb_env_pkg::ring_in_data;
     pin_ring_in_valid <= tb_env_pkg::ring_in_valid;
   end
@@ -91,34 +95,31 @@ module band_detector_tb;
     .scan_out       (scan_out)
   );
 
-  // core clock at the period that sign-off gives, ring clock at a random phase
+  // core clock at the bench's own period, which the one given must match, ring clock at a random phase
   initial begin
-    if (!$value$plusargs("period_ns=%f", core_period)) begin
-      core_period = 1.0;
+    real period_ns;
+    if ($value$plusargs("period_ns=%f", period_ns) && (period_ns < 0.999 * CORE_PERIOD || period_ns > 1.001 * CORE_PERIOD)) begin
+      $display("BENCH FAIL core_clk runs at %.3f ns, not at the %.3f ns given", CORE_PERIOD, period_ns);
+      $finish;
     end
     forever begin
-      #(core_period / 2.0);
+      #(CORE_PERIOD / 2.0);
       core_clk = ~core_clk;
     end
   end
 
   initial begin
-    ring_period = 10.0;
-    ring_phase = real'($urandom_range(9999)) / 1000.0;
-    #(ring_phase);
+    int phase_ps;
+    phase_ps = $urandom_range(9999);
+    ring_phase = real'(phase_ps) / 1000.0;
+    wait_ps(phase_ps);
     forever begin
-      #(ring_period / 2.0);
+      #(RING_PERIOD / 2.0);
       ring_clk = ~ring_clk;
     end
   end
 
-  // the video source steps and the monitors sample from plain processes, which cost far less than coroutines
-  always @(negedge core_clk) begin
-    if (video_driver != null) begin
-      video_driver.step();
-    end
-  end
-
+  // the monitors sample from plain processes, which cost far less than coroutines
   always @(posedge core_clk) begin
     if (monitor != null) begin
       monitor.sample(m_mv_tdata, m_mv_tvalid, m_mv_tuser, m_mv_tlast);
@@ -152,7 +153,7 @@ module band_detector_tb;
     limit_us = test_name == "workload" ? 30000 : 12000;
     fork
       begin
-        #(real'(limit_us) * 1000.0);
+        repeat (limit_us) #1000.0;
         fail($sformatf("watchdog: no verdict after %0d us", limit_us));
         $display("BENCH FAIL watchdog");
         $finish;
@@ -161,9 +162,9 @@ module band_detector_tb;
     join_none
 
     // released apart, each at a random time
-    #(6 * ring_period + real'($urandom_range(9000)) / 1000.0);
+    wait_ps(60000 + $urandom_range(9000));
     test.ring_reset_release();
-    #(real'($urandom_range(20000)) / 1000.0);
+    wait_ps($urandom_range(20000));
     test.core_reset_release();
     test.settle(1'b1);
 

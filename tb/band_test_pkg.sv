@@ -30,7 +30,7 @@ package band_test_pkg;
     // resets, each asserted and released away from the rising edge
     task core_reset_assert();
       align_core();
-      #(real'($urandom_range(400)) * core_period / 1000.0);
+      wait_ps($urandom_range(400));
       core_rst_n = 1'b0;
     endtask
 
@@ -41,7 +41,7 @@ package band_test_pkg;
 
     task ring_reset_assert();
       align_ring();
-      #(real'($urandom_range(400)) * ring_period / 1000.0);
+      wait_ps(10 * $urandom_range(400));
       ring_rst_n = 1'b0;
     endtask
 
@@ -52,13 +52,13 @@ package band_test_pkg;
 
     task core_reset_pulse(int cycles = 4);
       core_reset_assert();
-      #(cycles * core_period);
+      wait_cycles(cycles);
       core_reset_release();
     endtask
 
     task ring_reset_pulse(int cycles = 4);
       ring_reset_assert();
-      #(cycles * ring_period);
+      repeat (cycles) #(RING_PERIOD);
       ring_reset_release();
     endtask
 
@@ -81,7 +81,7 @@ package band_test_pkg;
     task core_cycles(int cycles);
       align_core();
       if (cycles > 1) begin
-        #(real'(cycles - 1) * core_period);
+        wait_cycles(cycles - 1);
       end
     endtask
 
@@ -89,14 +89,14 @@ package band_test_pkg;
     task wait_luma(int frame_id, int row);
       core_cycles(1);
       while (!(luma_frame > frame_id || luma_frame == frame_id && luma_row >= row)) begin
-        #(16 * core_period);
+        #(16 * CORE_PERIOD);
       end
     endtask
 
     task wait_row_zero();
       core_cycles(1);
       while (!(luma_open && luma_row == 0 && core_cycle > luma_start_cycle)) begin
-        #(core_period);
+        #(CORE_PERIOD);
       end
     endtask
 
@@ -1087,9 +1087,9 @@ package band_test_pkg;
     task core_reset_at(longint start, int cycles);
       ring_cycles_after(start, cycles);
       core_cycles(int'($urandom_range(9)));
-      #(real'($urandom_range(400)) * core_period / 1000.0);
+      wait_ps($urandom_range(400));
       core_rst_n = 1'b0;
-      #(4 * core_period);
+      #(4 * CORE_PERIOD);
       core_reset_release();
     endtask
 
@@ -1214,9 +1214,9 @@ package band_test_pkg;
     task ring_reset_at(longint start, int cycles);
       ring_cycles_after(start, cycles);
       align_ring();
-      #(real'($urandom_range(400)) * ring_period / 1000.0);
+      wait_ps(10 * $urandom_range(400));
       ring_rst_n = 1'b0;
-      #(4 * ring_period);
+      #(4 * RING_PERIOD);
       ring_reset_release();
     endtask
 
@@ -1278,7 +1278,7 @@ package band_test_pkg;
       ring_reset_assert();
       fork
         begin
-          #(4 * ring_period);
+          #(4 * RING_PERIOD);
           ring_reset_release();
         end
         begin
@@ -1351,18 +1351,18 @@ package band_test_pkg;
       fork
         begin
           core_cycles(core_delay);
-          #(real'($urandom_range(400)) * core_period / 1000.0);
+          wait_ps($urandom_range(400));
           core_rst_n = 1'b0;
-          #(core_length * core_period);
+          wait_cycles(core_length);
           core_reset_release();
         end
         begin
           repeat (ring_delay) begin
             align_ring();
           end
-          #(real'($urandom_range(400)) * ring_period / 1000.0);
+          wait_ps(10 * $urandom_range(400));
           ring_rst_n = 1'b0;
-          #(ring_length * ring_period);
+          repeat (ring_length) #(RING_PERIOD);
           ring_reset_release();
         end
       join

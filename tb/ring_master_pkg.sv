@@ -77,7 +77,7 @@ package ring_master_pkg;
         align_ring();
       end
       while (locked || ring_rst_n !== 1'b1 || !ring_ever_reset || ring_cycle + 1 < ring_accept_from) begin
-        #(ring_period);
+        #(RING_PERIOD);
       end
       locked = 1'b1;
     endtask
@@ -90,7 +90,7 @@ package ring_master_pkg;
       repeat (cycles) begin
         ring_in_valid = 1'b0;
         ring_in_data = 8'($urandom);
-        #(ring_period);
+        #(RING_PERIOD);
       end
     endtask
 
@@ -103,7 +103,7 @@ package ring_master_pkg;
       foreach (run[i]) begin
         ring_in_valid = 1'b1;
         ring_in_data = run[i];
-        #(ring_period);
+        #(RING_PERIOD);
       end
       idle(1);
       forwarded = observed;
@@ -132,7 +132,7 @@ package ring_master_pkg;
       foreach (run[i]) begin
         ring_in_valid = 1'b1;
         ring_in_data = run[i];
-        #(ring_period);
+        #(RING_PERIOD);
       end
       if (tell_model) begin
         ignored = model.ring_run(run);

@@ -18,7 +18,7 @@ VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps --top-module band_detec
 MAKE_FLAGS := OPT_FAST=-O1 OPT_GLOBAL=-O1
 RUN_ARGS ?=
 
-.PHONY: bench build bench-ranges-fails $(addprefix run-,$(RUNS))
+.PHONY: bench build bench-ranges-fails bench-period-fails $(addprefix run-,$(RUNS))
 
 # a run passes when its last line is BENCH PASS and it printed no error
 bench: $(addprefix run-,$(RUNS))
@@ -55,4 +55,14 @@ bench-ranges-fails:
 	  echo "tracker run fails on the broken copy, as it must"; \
 	else \
 	  echo "tracker run did not fail at block row 4 of frame 9 on the broken copy"; exit 1; \
+	fi
+
+# The bench runs core_clk at its own fixed period, so a run given another
+# period must fail at once instead of running at the wrong one.
+bench-period-fails: $(PROGRAM)
+	-cd $(ROOT) && timeout 60 $(PROGRAM) +test=idle +period_ns=2 > $(BUILD)/run.period.log 2>&1
+	@if grep -q '^BENCH FAIL core_clk runs at 1.000 ns' $(BUILD)/run.period.log && ! grep -q '^BENCH PASS' $(BUILD)/run.period.log; then \
+	  echo "a run given a period of 2 ns fails, as it must"; \
+	else \
+	  echo "a run given a period of 2 ns did not fail"; exit 1; \
 	fi

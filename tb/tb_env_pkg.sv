@@ -15,8 +15,8 @@ package tb_env_pkg;
   string     test_name;
 
   // clocks: core_clk falls at whole periods, ring_clk falls at ring_phase plus whole periods
-  real core_period = 1.0;
-  real ring_period = 10.0;
+  localparam real CORE_PERIOD = 1.0;
+  localparam real RING_PERIOD = 10.0;
   real ring_phase;
 
   // bench side of the input ports
@@ -105,26 +105,51 @@ package tb_env_pkg;
     end
   endfunction
 
+  // Every delay is a constant, and a wait of variable length is made of them.
+  // A single delay of variable length makes Verilator schedule the design for
+  // a possible #0, which halves the speed of this bench, and sign-off builds it
+  // without --no-sched-zero-delay. The longest step comes last, so that waits
+  // that end together resume in the order that single delays gave.
+  task automatic wait_ps(longint ps);
+    repeat (ps % 10) #0.001;
+    repeat (ps / 10 % 10) #0.01;
+    repeat (ps / 100 % 10) #0.1;
+    repeat (ps / 1000 % 10) #1.0;
+    repeat (ps / 10000) #10.0;
+  endtask
+
+  task automatic wait_cycles(longint cycles);
+    if (cycles[0]) #(CORE_PERIOD);
+    if (cycles[1]) #(2 * CORE_PERIOD);
+    if (cycles[2]) #(4 * CORE_PERIOD);
+    if (cycles[3]) #(8 * CORE_PERIOD);
+    if (cycles[4]) #(16 * CORE_PERIOD);
+    if (cycles[5]) #(32 * CORE_PERIOD);
+    if (cycles[6]) #(64 * CORE_PERIOD);
+    if (cycles[7]) #(128 * CORE_PERIOD);
+    repeat (cycles / 256) #(256 * CORE_PERIOD);
+  endtask
+
   // waits in classes are delays, because an edge or event wait there is polled at every evaluation
   task automatic align_core();
     real now;
     now = $realtime;
-    #(($floor(now / core_period) + 1.0) * core_period - now);
+    wait_ps(longint'((($floor(now / CORE_PERIOD) + 1.0) * CORE_PERIOD - now) * 1000.0));
   endtask
 
   task automatic align_ring(bit rising = 1'b0);
     real now;
     real base;
     now = $realtime;
-    base = ring_phase + (rising ? ring_period / 2.0 : 0.0);
-    #(($floor((now - base) / ring_period) + 1.0) * ring_period + base - now);
+    base = ring_phase + (rising ? RING_PERIOD / 2.0 : 0.0);
+    wait_ps(longint'((($floor((now - base) / RING_PERIOD) + 1.0) * RING_PERIOD + base - now) * 1000.0));
   endtask
 
   function automatic bit at_ring_fall();
     real since;
     since = $realtime - ring_phase;
-    return since - $floor(since / ring_period + 0.5) * ring_period < 0.0005 &&
-           since - $floor(since / ring_period + 0.5) * ring_period > -0.0005;
+    return since - $floor(since / RING_PERIOD + 0.5) * RING_PERIOD < 0.0005 &&
+           since - $floor(since / RING_PERIOD + 0.5) * RING_PERIOD > -0.0005;
   endfunction
 
   function automatic longint row_end(int frame, int row);

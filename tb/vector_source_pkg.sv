@@ -28,7 +28,7 @@ package vector_source_pkg;
     task idle(int cycles);
       if (cycles > 0) begin
         quiet();
-        #(real'(cycles) * core_period);
+        wait_cycles(cycles);
       end
     endtask
 
@@ -41,7 +41,7 @@ package vector_source_pkg;
       mv_tlast = last;
       mv_tdata = data;
       vector_tag = tag;
-      #(core_period);
+      #(CORE_PERIOD);
     endtask
 
     // a row ends, or never comes because the frame was sent without it or a core reset cut it
