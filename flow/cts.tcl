@@ -658,6 +658,47 @@ foreach {level step} {groups 24.0 groups 18.0 root 24.0 root 18.0 root 14.0} {
   detailed_placement -max_displacement {1000 200}
   estimate_parasitics -placement
 }
+
+# early leaf gates
+# A branch is lifted by its latest register, so a leaf gate whose registers
+# all come early can stay behind inside a branch that also holds late ones.
+# The profile group's address registers stood 75 ps before the ceiling at
+# SS, and core_clk skew read 91.5 ps on the routed design. Each leaf gate
+# whose earliest register is more than 55 ps before the ceiling gets delay
+# buffers behind it, as far as its latest register allows.
+foreach step {18.0 14.0} {
+  update_latency
+  set lifted 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || $inst in $root_gates} {
+      continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+      continue
+    }
+    set loads [clock_pin_loads $gated]
+    set times {}
+    foreach load $loads {
+      if {[dict exists $latency $load]} {
+        lappend times [dict get $latency $load]
+      }
+    }
+    if {[llength $times] == 0} {
+      continue
+    }
+    set want [expr {$balance_ceiling - 55.0 - [tcl::mathfunc::min {*}$times]}]
+    set room [expr {$balance_ceiling - [tcl::mathfunc::max {*}$times]}]
+    set count [expr {int(min($want, $room) / $step)}]
+    if {$count > 0} {
+      add_delay $gated $loads $count
+      incr lifted
+    }
+  }
+  puts $report [format "early leaf gates: %d lifted, %d delay buffers in all" $lifted $delay_buffers]
+  detailed_placement -max_displacement {1000 200}
+  estimate_parasitics -placement
+}
 check_placement
 
 report_latency $report balanced
