@@ -455,10 +455,12 @@ The tree is built in this order:
 #. The free-running net has no built tree, because every buffer on it runs
    in idle. One BUFx4 drives the capture gates and one drives the
    free-running flops, each at the centre of its sinks, and both hang on
-   the BUFx6f. The free-running flops lie in five places across the die,
-   so below their BUFx4 each group of at most 8 flops within 40 µm has a
-   BUFx2 of its own, which keeps their clock-pin slew under 60 ps at TT.
-   The slow-stage pass may size the BUFx4 cells up twice.
+   the BUFx6f. The free-running flops lie in a few places across the die,
+   so below their BUFx4 they are split in halves until each group has at
+   most 8 flops within 40 µm, and each group has a BUFx2 of its own (ten
+   in the routed design). This keeps their clock-pin slew well under the
+   60 ps limit at TT. The slow-stage pass may size the BUFx4 cells up
+   twice.
 #. One tree is built behind each capture gate, one on each root gate's
    buffered net and one on ring_clk, with BUFx12 leaves and the wires
    estimated on M5. The ring_clk buffers ahead of the ring's gates are then
@@ -478,6 +480,9 @@ The tree is built in this order:
    branch is delayed by a chain of BUFx2 cells until its latest register
    meets that of its siblings, but no later than the lanes' latest register.
    A root gate's chain stands behind the gate, so that it stops with it.
+   A leaf gate whose earliest register comes more than 55 ps before the
+   lanes' latest register then gets a chain behind it too, as long as its
+   latest register stays within that bound.
 
 Clock nets are routed on M5 and M6.
 
