@@ -458,9 +458,8 @@ The tree is built in this order:
    the BUFx6f. The free-running flops lie in a few places across the die,
    so below their BUFx4 they are split in halves until each group has at
    most 8 flops within 40 µm, and each group has a BUFx2 of its own (ten
-   in the routed design). This keeps their clock-pin slew well under the
-   60 ps limit at TT. The slow-stage pass may size the BUFx4 cells up
-   twice.
+   in the routed design). This keeps their clock-pin slew under the 60 ps
+   limit at TT. The slow-stage pass may size the BUFx4 cells up twice.
 #. One tree is built behind each capture gate, one on each root gate's
    buffered net and one on ring_clk, with BUFx12 leaves and the wires
    estimated on M5. The ring_clk buffers ahead of the ring's gates are then
@@ -513,21 +512,23 @@ figures below:
      - Die
      - Core
    * - Width
-     - 210.816 µm
-     - 206.496 µm
+     - 210.384 µm
+     - 206.064 µm
    * - Height
      - 153.360 µm
      - 149.040 µm
    * - Area
-     - 32,331 µm²
-     - 30,776 µm²
+     - 32,264 µm²
+     - 30,712 µm²
    * - Aspect ratio
-     - 1.375 to 1
-     - 1.386 to 1
+     - 1.372 to 1
+     - 1.383 to 1
 
-Utilization of the routed design is 53.2% (cells, taps and macros over the
-core, without fill). From the freeze on, an RTL change needs a reason from a
-report, a review finding or a failing test. The RTL last changed at 79a63c6.
+Utilization of the routed design is 52.9% (cells, taps and macros over the
+core, without fill). Synthesis that keeps every register as written took
+463 cells off the netlist, and the derived outline is 0.432 µm narrower
+than at the freeze (210.816 by 153.360 µm die). From the freeze on, an RTL
+change needs a reason from a report, a review finding or a failing test. The RTL last changed at 79a63c6.
 
 Standard cells were estimated at
 7,000 µm² after repair. The macros take 8,427 µm² (four 256x64 at 702 µm² and
