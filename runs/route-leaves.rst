@@ -90,3 +90,35 @@ Idle power fell from 14.8% to 14.3% of full load against
 ``route-free-tree``, with 10.9 µW left under the limit.
 
 .. image:: route-leaves.png
+
+Tree-stage trials on this run's placed database
+-----------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - core_clk spread at SS with OCV (ps)
+     - Worst lanes leaf slew at SS, placement (ps)
+     - Setup / hold at SS after repair (ps)
+   * - flow of ca17ce6
+     - none
+     - 91.2
+     - 52.7 (BUFx24)
+     - +55.7 / +12.1
+   * - p16
+     - early leaf gates lifted (taken into ``flow/cts.tcl``)
+     - 66.8
+     - 52.7 (BUFx24)
+     - +55.7 / +12.1
+   * - p17
+     - p16 with a sink cluster diameter of 30 µm for 40
+     - 66.8
+     - 57.2 (BUFx24)
+     - +55.7 / +12.2
+
+The lanes leaves of 20 flops are already at BUFx24 after the slow-stage
+pass and are mostly wire. A smaller cluster diameter made the worst of them
+slower, so p17 was not kept. The routed worst (59.7 ps at TT) sits on one
+of these leaves.
