@@ -4,11 +4,11 @@ Routed design with the free-running flop leaves
 ``make signoff`` from a clean checkout of ca17ce6: synthesis that keeps
 every register as written, floorplan, power grid, scan, placement, the
 clock tree of ``cts-free-leaves`` (p14), routing with the ring inputs
-padded for hold, fill and GDS, and the ECO round. The ECO round was still
-routing when this was recorded, so the full ``signoff run --record`` and
-the project's scripts were started by hand on a copy of the finished
-database (the routed design before the ECO round), in a second checkout of
-the same commit.
+padded for hold, fill and GDS, the ECO round, the hand-off views, the full
+``signoff run --record`` and the project's scripts, with no manual step.
+While the ECO round was routing, the same sign-off run and scripts were
+also run by hand on a copy of the finished database (the routed design
+before the ECO round), in a second checkout of the same commit.
 
 Synthesis and placement
 -----------------------
@@ -90,6 +90,48 @@ Idle power fell from 14.8% to 14.3% of full load against
 ``route-free-tree``, with 10.9 µW left under the limit.
 
 .. image:: route-leaves.png
+
+ECO round and the final sign-off run
+-----------------------------------
+
+The ECO round read the extracted design (setup +65.0 ps at SS, hold
+-12.8 ps at SS and -4.7 ps at FF), found 75 hold endpoints within its
+10 ps margin and added 74 HB4xp67 cells. Its detailed route took 1 h 18 min
+on 6 threads (21.6 GB at peak). Violations after each iteration: 323, 208,
+200, 7, 2 and 0. The router did not stop on a pin without access point.
+Read again after the route: setup +65.2 ps at SS, hold +10.4 ps at SS and
++9.5 ps at FF.
+
+``make signoff`` then ran the full sign-off run on the final database:
+
+.. code-block:: text
+
+   PASS  slack    42 of 42 items passed
+                  hold/func/SS 0.010383 ns, hold/func/TT 0.010222 ns, hold/func/FF 0.009525 ns
+                  output_setup/func/SS 0.06515 ns
+   PASS  clocks   slew/func/TT 59.686 ps (at most 60); 0 of 7867 pins over
+   OPEN  mutants  25 of 30 caught over all modules (85%, so 26, needed)
+   SIGNOFF OPEN band_detector (not signed off): 27 passed; open: mutants
+
+The project's scripts on the final database:
+
+.. code-block:: text
+
+   FAIL clock_ss: insertion 340.0 ps (at most 350), skew 91.0 ps (at most 80)
+   PASS clock_tt: insertion 255.7 ps, skew 70.3 ps
+   PASS clock_ff: insertion 219.0 ps, skew 69.2 ps
+   PASS cells: SLVT 0.0% (0 of 53656 cells), gated flops 99.3% (7815 of 7867)
+   PASS outline: utilization 53.0%, die 210.384 by 153.360 um, core 206.064 by 149.040 um
+   SCAN SHIFT PASS: 16 chains, 7863 flops, lengths 408 to 497
+   XCHECK PASS
+
+   Figure           Power uW    Ratio    Limit  Result
+   Idle                221.4    14.3%      15%  PASS
+   Partial load        838.9    54.2%      60%  PASS
+   Full load          1549.1   100.0%
+
+``make signoff`` exits with an error because the skew script fails. The
+run figures in ``runs/signoff.csv`` come from this final run.
 
 Tree-stage trials on this run's placed database
 -----------------------------------------------

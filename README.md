@@ -11,35 +11,34 @@ sign-off command's own timing is the flat timing.
 ![Routed design](runs/route-leaves.png)
 
 The design is **not signed off**. `make signoff` from a clean checkout of
-ca17ce6 built it through synthesis and layout to GDS, and its ECO round was
-still routing when the figures below were recorded. The full `signoff run`
-(figures in `runs/signoff.csv`) and the project's scripts were run by hand
-on the routed design before that round, and every miss stands in
-`signoff/pending` with its figure (see Status).
+ca17ce6 built it through synthesis, layout, GDS and the ECO round, and ran
+the full `signoff run` (SIGNOFF OPEN, figures in `runs/signoff.csv`) and
+the project's scripts with no manual step. The two misses stand in
+`signoff/pending` with their figures (see Status).
 
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`).
-The routed design is that of `runs/route-leaves.rst`: `make signoff` from a
-clean checkout of ca17ce6, read before its ECO round. Figures that rest on
-the typical-only SRAM views are estimates.
+The final design is that of `runs/route-leaves.rst`: `make signoff` from a
+clean checkout of ca17ce6, after its ECO round. Figures that rest on the
+typical-only SRAM views are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk setup | 1.0 GHz at SS, 0.63 V, 100 C | met in func and shift at SS, TT and FF: +64.9 ps at SS (func) | signoff run, route-leaves |
-| Hold | no negative slack | -12.8 ps at SS (27 endpoints), -6.6 ps at TT, -4.7 ps at FF, in both modes, before the ECO round | signoff run, route-leaves |
-| Core clock insertion | at most 350 ps | 340.0 ps at SS, 255.4 at TT, 219.1 at FF (extracted, nominal) | make targets, route-leaves |
-| Core clock skew | at most 80 ps | 91.5 ps at SS (misses), 70.5 at TT, 69.9 at FF (all 7,465 register clock pins) | make targets, route-leaves |
+| core_clk setup | 1.0 GHz at SS, 0.63 V, 100 C | met in func and shift at SS, TT and FF: +65.2 ps at SS (func) | signoff run, route-leaves |
+| Hold | no negative slack | met in both modes: +10.4 ps at SS, +10.2 at TT, +9.5 at FF (74 hold buffers added by the ECO round) | signoff run, route-leaves |
+| Core clock insertion | at most 350 ps | 340.0 ps at SS, 255.7 at TT, 219.0 at FF (extracted, nominal) | make targets, route-leaves |
+| Core clock skew | at most 80 ps | 91.0 ps at SS (misses), 70.3 at TT, 69.2 at FF (all 7,465 register clock pins) | make targets, route-leaves |
 | Clock-pin slew | at most 60 ps at TT (sign-off's bar for ASAP7) | 59.7 ps, 0 of 7,867 flops over | signoff run, route-leaves |
-| Cells | about 50,000 | 47,428 after synthesis and 44,699 logic cells in sign-off's count, 53,582 with taps, clock and hold buffers | signoff run and make targets, route-leaves |
+| Cells | about 50,000 | 47,428 after synthesis and 44,699 logic cells in sign-off's count, 53,656 with taps, clock and hold buffers | signoff run and make targets, route-leaves |
 | SLVT share | at most 28% of cells | 0% | make targets, route-leaves |
 | Clock-gated flops | at least 92% | 99.3% (7,815 of 7,867) | make targets, route-leaves |
-| Utilization | 54% | 52.9% (cells, taps and macros over the core) | make targets, route-leaves |
+| Utilization | 54% | 53.0% (cells, taps and macros over the core) | make targets, route-leaves |
 | Outline | about 1.4 to 1 | core 206.1 by 149.0 µm (1.383), die 210.4 by 153.4 µm (1.372) | make targets, route-leaves |
 | Routing | clean, M1 to M7 for signals | no router marker, no antenna violation; sign-off routing, DRC and LVS pass | route-leaves, signoff run |
 | Static IR drop | at most 3% per rail | 1.20% on VDD, 1.16% on VSS (static, full-load workload, SRAMs at their stated power, fed over the M9 pins) | signoff run, route-leaves |
-| Idle power | at most 15% of full load | 14.3% (221.4 µW against 1,549.0 µW, TT, extracted) | make power, route-leaves |
-| Partial-load power | at most 60% of full load | 54.2% (838.8 µW) | make power, route-leaves |
+| Idle power | at most 15% of full load | 14.3% (221.4 µW against 1,549.1 µW, TT, extracted) | make power, route-leaves |
+| Partial-load power | at most 60% of full load | 54.2% (838.9 µW) | make power, route-leaves |
 | Throughput | 2 pixels a cycle | `pixels_per_cycle` 2.0 | bench workload |
 | Band update | at most 2,500 cycles | `band_update_cycles` 241 | bench workload |
 | Override latency | at most 4 cycles | `override_cycles` 4 | bench |
@@ -61,29 +60,25 @@ unit, the self-checking testbench with its twelve runs and three figures,
 coverage, the constraints by mode, synthesis, floorplan, power grid, scan
 insertion, placement, the clock tree within its insertion target and the
 clock-pin slew bar, global and detailed routing with no marker, fill and
-GDS, DRC and LVS, IR drop, the RTL comparison, the idle and partial-load
+GDS, the ECO round, setup and hold at every corner, DRC and LVS, IR drop,
+the RTL comparison, the idle and partial-load
 power ratios, and the project's scripts for the clock, cell, outline,
 scan, reset and power targets, each seen to fail on a bad input.
 
-The full `signoff run` on the routed design before the ECO round gave
-SIGNOFF FAIL with 26 checks passed. The misses, each in `signoff/pending`
-with its figure:
+The full `signoff run` of `make signoff` gave SIGNOFF OPEN with 27 checks
+passed. The misses, each in `signoff/pending` with its figure:
 
-- Hold, 12.8 ps short at SS on 27 scan and capture endpoints (and a few ps
-  at TT and FF). This is work for the ECO stage (`flow/eco.tcl`), which
-  added 74 hold buffers on this design. Its detailed route works over the
-  whole die at about 25 minutes an iteration, and had not finished when
-  this was recorded. On DRT-1231 (a pin without access point) it now tears
-  up the nets of the instance that the router names and routes again. That
-  retry ran once, on an earlier design, and was stopped before its route
-  ended.
-- core_clk skew at SS, 91.5 ps against 80 ps (project script). One leaf
+- core_clk skew at SS, 91.0 ps against 80 ps (project script). One leaf
   gate of the profile accumulator clocks its address registers 90 ps before
   the latest register. `flow/cts.tcl` now lifts such gates (66.8 ps spread
   at the tree stage on this run's placed database), which is not routed
   yet.
 - The all-modules mutant draw catches 25 of 30 (26 needed). None of the
   five survivors shows at the ports for a legal stream.
+
+Hold missed by 12.8 ps at SS on the routed design before the ECO round,
+and the ECO round (`flow/eco.tcl`) closed it with 74 hold buffers. Its
+detailed route works over the whole die and took 1 h 18 min.
 
 The clock-pin slew passes with 0.3 ps to spare, on a lane tree leaf of
 the search group. The twelve bench runs take about 27 s under `signoff`.
