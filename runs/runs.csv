@@ -25,3 +25,4 @@ cts-free-leaves,"same; p14: p13 with the capture gates moved beside their buffer
 route-leaves,"clean checkout of ca17ce6; registers kept in synthesis; p14 clock tree; ring inputs padded for hold at route",global route and repair,0.0290,0.000,0.0143 (SS),0 (route),,
 route-leaves,"same; detailed route, fill and GDS, read by the full sign-off run before the ECO round",detailed route and sign-off,0.0649,0.000,-0.0128 (SS),0 (route),0 (sign-off drc),
 route-leaves,"same; ECO round (74 hold buffers, detailed route 0 markers), final database read by make signoff's sign-off run",ECO and sign-off,0.0652,0.000,0.0095 (FF),0 (route),0 (sign-off drc),
+cts-slew-split,"route-leaves placed database; p18: slew threshold 46 ps, BUFx24 leaves split, ring register leaves BUFx8",clock tree and repair,0.0589,0.000,0.0039 (FF),,,

@@ -1,0 +1,70 @@
+Split leaves for the clock slew margin
+======================================
+
+On the routed design of ``route-leaves`` the worst clock-pin slew was
+59.7 ps at TT against the specification's 60 ps. The pins were the 20
+flops of one SAD lanes leaf (``clkbuf_leaf_54_gclk_lanes_tree_regs``),
+already on a BUFx24, so the slow-stage pass had nothing larger to give.
+The same leaf read only 52.7 ps at SS on placement parasitics at the tree
+stage, so the placement estimate reads low for these leaves. The ring_clk
+leaves of free-running registers (BUFx6f) reached 57.5 ps at TT routed.
+
+Trial p18 of ``flow/cts.tcl`` on the placed database of that run (clean
+checkout of ca17ce6), against the flow of f670443 on the same database:
+
+- the slow-stage slew threshold is 46 ps at SS instead of 52, with three
+  passes instead of two,
+- a leaf on a BUFx24 whose flops still read over the threshold has half
+  its sinks moved to a copy of the buffer, split across the longer side of
+  the cluster,
+- the ring_clk leaves of free-running registers are BUFx8.
+
+Slew is read by OpenSTA at SS on placement parasitics, power by ``make
+power`` on the tree stage's database (TT, the bench's windows).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage
+     - f670443
+     - p18
+   * - Stages resized (passes)
+     - 8, 5
+     - 14, 10, 1
+   * - Leaves split
+     - 0
+     - 7
+   * - Worst core_clk flop slew, SS (ps)
+     - 52.7 (lanes leaf, BUFx24)
+     - 51.6 (status crossing leaf, BUFx12)
+   * - core_clk flop pins over 45 ps at SS
+     - 231
+     - 45
+   * - Worst ring_clk flop slew, SS (ps)
+     - 66.5
+     - 62.5
+   * - core_clk spread at SS (ps)
+     - 66.8
+     - 65.4
+   * - Setup / hold WNS after repair, SS (ps)
+     - +55.7 / +12.1
+     - +58.9 / +15.1
+   * - Hold WNS after repair, FF (ps)
+     - +3.1
+     - +3.9
+   * - Idle, TT (µW, ratio)
+     - 231.1, 14.2% (ca17ce6 tree)
+     - 232.0, 14.1%
+
+The f670443 column is the tree stage of the full run of 0acddb1, whose
+clock tree script is that of f670443. The idle figure in
+that column is the ca17ce6 tree stage, since f670443 changed only the
+early leaf gates behind closed gates.
+
+Decision
+--------
+
+p18 is taken into ``flow/cts.tcl`` (9216306). The status crossing leaf
+ends at 51.6 ps on a BUFx12, over the threshold; its slew during the
+passes was not read. Whether the margin holds on routed wires is decided
+by the routed run of 9216306.
