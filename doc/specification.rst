@@ -464,7 +464,7 @@ The tree is built in this order:
    buffered net and one on ring_clk, with BUFx12 leaves and the wires
    estimated on M5. The ring_clk buffers ahead of the ring's gates are then
    set to BUFx4, and the two leaves of its free-running registers to
-   BUFx6f, since that clock also runs in idle.
+   BUFx8, since that clock also runs in idle.
 #. The nine capture gates are then moved beside their BUFx4. Left by their
    registers, near both die edges, they put 79 fF of wire on that buffer,
    which toggles in idle. The wire from each gate to its tree toggles only
@@ -472,8 +472,11 @@ The tree is built in this order:
 #. Each SRAM clock pin (25 fF) has a BUFx12 beside it, and one that is
    clocked later than the lanes' latest register is moved one tree level up.
 #. A core_clk tree buffer or gate slower than 60 ps at SS, or whose flops
-   see more than 52 ps of clock slew at SS before routing, is sized up,
-   twice at most.
+   see more than 46 ps of clock slew at SS before routing, is sized up,
+   three times at most. A BUFx24 leaf that still exceeds it gives half of
+   its flops, those on one side of its longer extent, to a copy of itself.
+   The threshold lies well below the 60 ps limit at TT, because routing
+   added 7 ps at TT to a lanes leaf that read 52.7 ps at SS before it.
 #. The SAD lanes hold about 60% of the core_clk registers and set the
    insertion delay. Inside each group, and then between the groups, each
    branch is delayed by a chain of BUFx2 cells until its latest register
