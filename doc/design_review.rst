@@ -82,7 +82,7 @@ status gives the result and the commit or run that produced it.
        lanes had no leaf gates, and their enable from C2 is held to the same
        leaf budget.
      - clock-tree latency report
-     - passes on the routed design of 2a6e788, extracted, nominal: insertion 339.3 ps at SS, 256.8 at TT and 220.2 at FF, skew 70.0, 51.3 and 49.0 ps (make targets; route-balanced-tree). The first tree reached 437 to 546 ps (cts-first-tree)
+     - passes on the final routed design (0acddb1), extracted, nominal: insertion 339.6 ps at SS, 254.7 at TT and 218.6 at FF, skew 72.4, 52.6 and 56.0 ps (make targets; route-early-lift). The first tree reached 437 to 546 ps (cts-first-tree)
    * - R7
      - The strip under the 84 µm macros is 59 µm tall and at most 113 µm
        long (about 6,400 µm²), against 4,100 to 4,700 µm² of lanes, tree and

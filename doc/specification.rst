@@ -464,7 +464,7 @@ The tree is built in this order:
    buffered net and one on ring_clk, with BUFx12 leaves and the wires
    estimated on M5. The ring_clk buffers ahead of the ring's gates are then
    set to BUFx4, and the two leaves of its free-running registers to
-   BUFx8, since that clock also runs in idle.
+   BUFx6f, since that clock also runs in idle.
 #. The nine capture gates are then moved beside their BUFx4. Left by their
    registers, near both die edges, they put 79 fF of wire on that buffer,
    which toggles in idle. The wire from each gate to its tree toggles only
@@ -472,11 +472,8 @@ The tree is built in this order:
 #. Each SRAM clock pin (25 fF) has a BUFx12 beside it, and one that is
    clocked later than the lanes' latest register is moved one tree level up.
 #. A core_clk tree buffer or gate slower than 60 ps at SS, or whose flops
-   see more than 46 ps of clock slew at SS before routing, is sized up,
-   three times at most. A BUFx24 leaf that still exceeds it gives half of
-   its flops, those on one side of its longer extent, to a copy of itself.
-   The threshold lies well below the 60 ps limit at TT, because routing
-   added 7 ps at TT to a lanes leaf that read 52.7 ps at SS before it.
+   see more than 52 ps of clock slew at SS before routing, is sized up,
+   twice at most.
 #. The SAD lanes hold about 60% of the core_clk registers and set the
    insertion delay. Inside each group, and then between the groups, each
    branch is delayed by a chain of BUFx2 cells until its latest register
@@ -636,8 +633,9 @@ Targets
 -------
 
 These are the specification's limits, each with the latest figure against it
-and the run that gave it. Figures from before routing are trial figures, and
-the power figures are estimates from the synthesized netlist.
+and the run that gave it. Routed figures come from the final design, built by
+``make signoff`` from a clean checkout of 0acddb1. Figures that rest on the
+typical-only SRAM views are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -650,8 +648,8 @@ the power figures are estimates from the synthesized netlist.
    * - core_clk
      - 1.0 GHz at SS, 0.63 V, 100 C
      - sign-off
-     - setup WNS +73.3 ps after global placement, ideal clocks
-     - runs/place-power-timing (79a63c6)
+     - setup WNS +64.7 ps at SS in func, routed and extracted
+     - runs/route-early-lift (0acddb1)
    * - core_clk uncertainty
      - setup 30 ps, hold 8 ps, at SS and FF
      - sign-off
@@ -680,54 +678,55 @@ the power figures are estimates from the synthesized netlist.
    * - Cells
      - about 50,000 (estimate)
      - placement report
-     - 49,462 placed, taps included
-     - runs/place-power-timing (79a63c6)
+     - 47,428 after synthesis, 53,653 placed with taps, clock and hold
+       buffers
+     - runs/route-early-lift (0acddb1)
    * - core_clk skew
      - at most 80 ps
      - own script on the final layout
-     - 110 ps at SS
-     - runs/cts-first-tree
+     - 72.4 ps at SS, 52.6 at TT, 56.0 at FF
+     - runs/route-early-lift (0acddb1)
    * - core_clk insertion delay
      - at most 350 ps
      - own script on the final layout
-     - 437 to 546 ps at SS
-     - runs/cts-first-tree
+     - 339.6 ps at SS
+     - runs/route-early-lift (0acddb1)
    * - SLVT cells
      - at most 28%
      - own script
      - 0%
-     - runs/place-power-timing (79a63c6)
+     - runs/route-early-lift (0acddb1)
    * - Utilization
      - 54%
      - own script in CI
-     - 50.5% placed
-     - runs/place-power-timing (79a63c6)
+     - 53.0% routed
+     - runs/route-early-lift (0acddb1)
    * - Static IR drop
      - at most 3% per rail at full load, with 1.0 mW for each 256x64 and
        1.6 mW for each 256x128 spread over its footprint
      - sign-off
-     - not measured
-     -
+     - 1.19%
+     - runs/route-early-lift (0acddb1)
    * - Full-load standard-cell power
      - reference for the two ratios
      - own power script
-     - 1,024.8 µW (estimate)
-     - runs/power-ungated-clock (79a63c6)
+     - 1,547.8 µW at TT, extracted
+     - runs/route-early-lift (0acddb1)
    * - Partial-load standard-cell power
      - at most 60% of full load
      - own power script
-     - 52.3% (estimate)
-     - runs/power-ungated-clock (79a63c6)
+     - 54.2% (838.2 µW)
+     - runs/route-early-lift (0acddb1)
    * - Idle standard-cell power
      - at most 15% of full load
      - own power script
-     - 11.8% (estimate)
-     - runs/power-ungated-clock (79a63c6)
+     - 14.3% (221.3 µW)
+     - runs/route-early-lift (0acddb1)
    * - Flops behind clock gates
      - at least 92%
      - own script
-     - 99.3%
-     - runs/place-power-timing (79a63c6)
+     - 99.3% (7,815 of 7,867)
+     - runs/route-early-lift (0acddb1)
    * - Throughput (``pixels_per_cycle``)
      - 2 pixels in every cycle of a line
      - testbench, sign-off goal

@@ -348,11 +348,10 @@ if {$capture_buffer ne "NULL"} {
 # part ahead of the ring's clock gates from BUFx12 cells, whose own
 # switching power is about three times a BUFx4's, on nets of at most 31 fF;
 # they take the smaller size. A leaf buffer of the free-running ring
-# registers (up to 16 flops) takes BUFx8. On a BUFx4 their clock pins came
-# within 1 ps of the 60 ps slew limit, and on a BUFx6f they reached 57.5 ps
-# at TT on the routed design. The slow-stage pass below reaches only
-# core_clk.
-set ring_leaf_master [$db findMaster BUFx8_ASAP7_75t_L]
+# registers (up to 16 flops) takes BUFx6f, since on a BUFx4 their clock pins
+# came within 1 ps of the 60 ps slew limit. The slow-stage pass below
+# reaches only core_clk.
+set ring_leaf_master [$db findMaster BUFx6f_ASAP7_75t_L]
 set ring_small 0
 set pending [list [[$block findBTerm ring_clk] getNet]]
 while {[llength $pending]} {
@@ -374,7 +373,7 @@ while {[llength $pending]} {
     }
   }
 }
-puts $report "ring_clk tree ahead of the gates: $ring_small buffers set to BUFx4, leaves of registers to BUFx8"
+puts $report "ring_clk tree ahead of the gates: $ring_small buffers set to BUFx4, leaves of registers to BUFx6f"
 
 # SRAM clock pins
 # A macro's clock pin carries 25 fF, which slows a tree leaf that also
@@ -461,10 +460,9 @@ report_latency $report tree
 
 # slow tree stages
 # A tree buffer or gate that takes more than 60 ps at SS drives a long or
-# heavy net, so it gets the next size up, three times at most. So does one
-# whose flops see more than 46 ps of clock slew at SS here, because the
-# placement estimate reads low on the lanes' leaves: one at 52.7 ps here
-# gave 59.7 ps at TT once routed, against the specification's 60 ps.
+# heavy net, so it gets the next size up, twice at most. So does one whose
+# flops see more than 52 ps of clock slew at SS here: routed, such a leaf's
+# flops reached the specification's 60 ps at TT.
 set next_size {
   BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
   BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
@@ -472,49 +470,8 @@ set next_size {
   ICGx5p33DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
 }
 set stage_limit 60.0
-set slew_limit 46.0
-set split_leaves 0
-
-# A leaf buffer already at the largest size whose flops still see too much
-# slew is mostly wire, so half of its sinks move to a copy of it, each part
-# on one side of the longer extent of the cluster.
-proc split_leaf {inst} {
-  global block split_leaves
-  set net [[$inst findITerm Y] getNet]
-  set placed {}
-  foreach sink [clock_pin_loads $net] {
-    lassign [$sink getAvgXY] found x y
-    lappend placed [list $sink $x $y]
-  }
-  set xs [lmap entry $placed {lindex $entry 1}]
-  set ys [lmap entry $placed {lindex $entry 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set placed [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $placed]
-  set cut [expr {[llength $placed] / 2}]
-  set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split"]
-  set copy_net [odb::dbNet_create $block "[$net getName]_split"]
-  $copy_net setSigType CLOCK
-  [$copy findITerm A] connect [[$inst findITerm A] getNet]
-  [$copy findITerm Y] connect $copy_net
-  foreach {buffer part} [list $inst [lrange $placed 0 [expr {$cut - 1}]] $copy [lrange $placed $cut end]] {
-    set sum_x 0
-    set sum_y 0
-    foreach entry $part {
-      lassign $entry sink x y
-      incr sum_x $x
-      incr sum_y $y
-      if {$buffer eq $copy} {
-        $sink disconnect
-        $sink connect $copy_net
-      }
-    }
-    $buffer setLocation [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
-    $buffer setPlacementStatus PLACED
-  }
-  incr split_leaves
-}
-foreach pass {1 2 3} {
+set slew_limit 52.0
+foreach pass {1 2} {
   set resized 0
   foreach net [clock_nets_below $port_net] {
     set driver [$net getFirstOutput]
@@ -523,8 +480,7 @@ foreach pass {1 2 3} {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    set largest [expr {$master eq "BUFx24_ASAP7_75t_L"}]
-    if {![dict exists $next_size $master] && !$largest} {
+    if {![dict exists $next_size $master]} {
       continue
     }
     set cell [get_cells -quiet [$inst getName]]
@@ -544,22 +500,12 @@ foreach pass {1 2 3} {
         set sink_slew [expr {max($sink_slew, [get_property $pin slew_max])}]
       }
     }
-    set leaf_only 1
-    foreach sink [clock_pin_loads $net] {
-      if {[regexp {^(BUF|ICG|HB)} [[[$sink getInst] getMaster] getName]]} {
-        set leaf_only 0
-      }
-    }
-    if {$largest} {
-      if {$sink_slew > $slew_limit && $leaf_only && [llength [clock_pin_loads $net]] > 1} {
-        split_leaf $inst
-      }
-    } elseif {$delay > $stage_limit || $sink_slew > $slew_limit} {
+    if {$delay > $stage_limit || $sink_slew > $slew_limit} {
       $inst swapMaster [$db findMaster [dict get $next_size $master]]
       incr resized
     }
   }
-  puts $report "pass $pass: $resized slow tree stages resized, $split_leaves leaves split in all"
+  puts $report "pass $pass: $resized slow tree stages resized"
   detailed_placement -max_displacement {1000 200}
   estimate_parasitics -placement
 }

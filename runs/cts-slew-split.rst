@@ -61,10 +61,56 @@ clock tree script is that of f670443. The idle figure in
 that column is the ca17ce6 tree stage, since f670443 changed only the
 early leaf gates behind closed gates.
 
+Routed
+------
+
+The flow of 9216306 was routed by ``make signoff`` from a clean checkout,
+from the same placed database and beside the run of
+``route-early-lift.rst``, which has the flow before p18. Both ended with
+SIGNOFF OPEN, mutants only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed design
+     - 0acddb1 (route-early-lift)
+     - 9216306 (p18)
+   * - Clock-pin slew, TT (ps)
+     - 57.2
+     - 55.8
+   * - core_clk skew, SS / TT / FF (ps)
+     - 72.4 / 52.6 / 56.0
+     - 77.5 / 53.8 / 51.6
+   * - Insertion at SS (ps)
+     - 339.6
+     - 343.7
+   * - Setup at SS, func (ps)
+     - +64.7
+     - +51.9
+   * - Hold, SS / TT / FF (ps)
+     - +10.9 / +9.9 / +6.3
+     - +9.9 / +10.7 / +5.5
+   * - ECO hold buffers
+     - 73
+     - 80
+   * - Idle (µW, share) and full load (µW)
+     - 221.3, 14.3%, 1,547.8
+     - 221.7, 14.1%, 1,568.7
+
+In the p18 design the worst slew is on the ring's free-register leaf
+(BUFx8, 55.7 ps in the finish stage's extraction), and the split lanes
+leaves are below it. The lanes' latest register, which sets the
+balancing ceiling, came 7 ps later at the tree stage (379.5 against
+372.3 ps with derates), and the latest register routed is 4 ps later
+(the band tracker's, against the vector override's). The earliest, the
+edge unit's line registers and SRAM, did not move, so the skew grew by
+5 ps.
+
 Decision
 --------
 
-p18 is taken into ``flow/cts.tcl`` (9216306). The status crossing leaf
-ends at 51.6 ps on a BUFx12, over the threshold; its slew during the
-passes was not read. Whether the margin holds on routed wires is decided
-by the routed run of 9216306.
+p18 is not kept. It gains 1.4 ps of slew margin and loses 5.1 ps of skew
+margin and 12.8 ps of setup. ``flow/cts.tcl`` is back at the script of
+f670443, and the final design is that of ``route-early-lift.rst``. A
+later change for the slew margin should split the wire-bound leaves
+without sizing more tree stages, so that the ceiling stays where it is.

@@ -26,3 +26,6 @@ route-leaves,"clean checkout of ca17ce6; registers kept in synthesis; p14 clock 
 route-leaves,"same; detailed route, fill and GDS, read by the full sign-off run before the ECO round",detailed route and sign-off,0.0649,0.000,-0.0128 (SS),0 (route),0 (sign-off drc),
 route-leaves,"same; ECO round (74 hold buffers, detailed route 0 markers), final database read by make signoff's sign-off run",ECO and sign-off,0.0652,0.000,0.0095 (FF),0 (route),0 (sign-off drc),
 cts-slew-split,"route-leaves placed database; p18: slew threshold 46 ps, BUFx24 leaves split, ring register leaves BUFx8",clock tree and repair,0.0589,0.000,0.0039 (FF),,,
+route-early-lift,"clean checkout of 0acddb1; early leaf gates lifted at the tree stage (f670443); route-leaves placed database",global route and repair,0.0290,0.000,0.0143 (SS),0 (route),,
+route-early-lift,"same; ECO round (73 hold buffers, detailed route 0 markers), final database read by make signoff's sign-off run",ECO and sign-off,0.0647,0.000,0.0063 (FF),0 (route),0 (sign-off drc),
+cts-slew-split,"clean checkout of 9216306; p18 tree; ECO round (80 hold buffers), read by make signoff's sign-off run (not kept)",ECO and sign-off,0.0519,0.000,0.0055 (FF),0 (route),0 (sign-off drc),

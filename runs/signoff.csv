@@ -4,16 +4,16 @@ band_detector,bench_override_cycles,4
 band_detector,bench_pixels_per_cycle,2
 band_detector,bench_window_end_ns,6.2503e+06
 band_detector,bench_window_start_ns,1.15852e+06
-band_detector,cell_area_um2,7777.98
+band_detector,cell_area_um2,7777.64
 band_detector,core_area_um2,30711.8
 band_detector,die_area_um2,32264.5
 band_detector,excepted_endpoints,3792
 band_detector,exceptions,16
-band_detector,hold_slack_ns,0.009525
+band_detector,hold_slack_ns,0.006336
 band_detector,max_delays_ns,11
 band_detector,period_ns,1
-band_detector,power_mw,25.7936
-band_detector,setup_slack_ns,0.06515
+band_detector,power_mw,25.7898
+band_detector,setup_slack_ns,0.064748
 band_detector,synth_cells,47428
 band_detector,timed_endpoints,33657
-band_detector,wire_length_um,314992
+band_detector,wire_length_um,315012

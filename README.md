@@ -8,44 +8,46 @@ flat ASAP7 block with eight SRAM macros, timed for 1.0 GHz at the slow corner,
 with a register ring on its own 100 MHz clock. The block is flat, so the
 sign-off command's own timing is the flat timing.
 
-![Routed design](runs/route-leaves.png)
+![Routed design](runs/route-early-lift.png)
 
 The design is **not signed off**. `make signoff` from a clean checkout of
-ca17ce6 built it through synthesis, layout, GDS and the ECO round, and ran
-the full `signoff run` (SIGNOFF OPEN, figures in `runs/signoff.csv`) and
-the project's scripts with no manual step. The two misses stand in
-`signoff/pending` with their figures (see Status).
+0acddb1 built it through the clock tree, routing, GDS and the ECO round
+(synthesis to placement had the same inputs as the run before and were not
+redone), and ran the full `signoff run` (SIGNOFF OPEN, 26 checks passed,
+figures in `runs/signoff.csv`) and the project's scripts with no manual
+step. Every project script passes. The one miss, the mutant bar, stands in
+`signoff/pending` with its figures (see Status).
 
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`).
-The final design is that of `runs/route-leaves.rst`: `make signoff` from a
-clean checkout of ca17ce6, after its ECO round. Figures that rest on the
-typical-only SRAM views are estimates.
+The final design is that of `runs/route-early-lift.rst`: `make signoff`
+from a clean checkout of 0acddb1, after its ECO round. Figures that rest on
+the typical-only SRAM views are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk setup | 1.0 GHz at SS, 0.63 V, 100 C | met in func and shift at SS, TT and FF: +65.2 ps at SS (func) | signoff run, route-leaves |
-| Hold | no negative slack | met in both modes: +10.4 ps at SS, +10.2 at TT, +9.5 at FF (74 hold buffers added by the ECO round) | signoff run, route-leaves |
-| Core clock insertion | at most 350 ps | 340.0 ps at SS, 255.7 at TT, 219.0 at FF (extracted, nominal) | make targets, route-leaves |
-| Core clock skew | at most 80 ps | 91.0 ps at SS (misses), 70.3 at TT, 69.2 at FF (all 7,465 register clock pins) | make targets, route-leaves |
-| Clock-pin slew | at most 60 ps at TT (sign-off's bar for ASAP7) | 59.7 ps, 0 of 7,867 flops over | signoff run, route-leaves |
-| Cells | about 50,000 | 47,428 after synthesis and 44,699 logic cells in sign-off's count, 53,656 with taps, clock and hold buffers | signoff run and make targets, route-leaves |
-| SLVT share | at most 28% of cells | 0% | make targets, route-leaves |
-| Clock-gated flops | at least 92% | 99.3% (7,815 of 7,867) | make targets, route-leaves |
-| Utilization | 54% | 53.0% (cells, taps and macros over the core) | make targets, route-leaves |
-| Outline | about 1.4 to 1 | core 206.1 by 149.0 µm (1.383), die 210.4 by 153.4 µm (1.372) | make targets, route-leaves |
-| Routing | clean, M1 to M7 for signals | no router marker, no antenna violation; sign-off routing, DRC and LVS pass | route-leaves, signoff run |
-| Static IR drop | at most 3% per rail | 1.20% on VDD, 1.16% on VSS (static, full-load workload, SRAMs at their stated power, fed over the M9 pins) | signoff run, route-leaves |
-| Idle power | at most 15% of full load | 14.3% (221.4 µW against 1,549.1 µW, TT, extracted) | make power, route-leaves |
-| Partial-load power | at most 60% of full load | 54.2% (838.9 µW) | make power, route-leaves |
+| core_clk setup | 1.0 GHz at SS, 0.63 V, 100 C | met in func and shift at SS, TT and FF: +64.7 ps at SS (func) | signoff run, route-early-lift |
+| Hold | no negative slack | met in both modes: +10.9 ps at SS, +9.9 at TT, +6.3 at FF (73 hold buffers added by the ECO round) | signoff run, route-early-lift |
+| Core clock insertion | at most 350 ps | 339.6 ps at SS, 254.7 at TT, 218.6 at FF (extracted, nominal) | make targets, route-early-lift |
+| Core clock skew | at most 80 ps | 72.4 ps at SS, 52.6 at TT, 56.0 at FF (all 7,465 register clock pins) | make targets, route-early-lift |
+| Clock-pin slew | at most 60 ps at TT (sign-off's bar for ASAP7) | 57.2 ps, 0 of 7,867 flops over | signoff run, route-early-lift |
+| Cells | about 50,000 | 47,428 after synthesis and 44,699 logic cells in sign-off's count, 53,653 with taps, clock and hold buffers | signoff run and make targets, route-early-lift |
+| SLVT share | at most 28% of cells | 0% | make targets, route-early-lift |
+| Clock-gated flops | at least 92% | 99.3% (7,815 of 7,867) | make targets, route-early-lift |
+| Utilization | 54% | 53.0% (cells, taps and macros over the core) | make targets, route-early-lift |
+| Outline | about 1.4 to 1 | core 206.1 by 149.0 µm (1.383), die 210.4 by 153.4 µm (1.372) | make targets, route-early-lift |
+| Routing | clean, M1 to M7 for signals | no router marker, no antenna violation; sign-off routing, DRC and LVS pass | route-early-lift, signoff run |
+| Static IR drop | at most 3% per rail | 1.19% (static, full-load workload, SRAMs at their stated power, fed over the M9 pins) | signoff run, route-early-lift |
+| Idle power | at most 15% of full load | 14.3% (221.3 µW against 1,547.8 µW, TT, extracted) | make power, route-early-lift |
+| Partial-load power | at most 60% of full load | 54.2% (838.2 µW) | make power, route-early-lift |
 | Throughput | 2 pixels a cycle | `pixels_per_cycle` 2.0 | bench workload |
 | Band update | at most 2,500 cycles | `band_update_cycles` 241 | bench workload |
 | Override latency | at most 4 cycles | `override_cycles` 4 | bench |
 | Coverage | 90% of lines and branches | 100% and 100%, three exclusions with reasons | signoff run |
 | Mutants | 85% of 30, 70% of 20 in control | 25 of 30 (one short), 18 of 20 | signoff run |
-| RTL against layout | every register proved (sign-off's rtl check) | 7,869 of 7,869 registers' next states equal | signoff run, route-leaves |
-| Scan | 16 chains, shift through each | 16 chains of 408 to 497 flops, every bit as expected | make scan-shift, route-leaves |
+| RTL against layout | every register proved (sign-off's rtl check) | 7,869 of 7,869 registers' next states equal | signoff run, route-early-lift |
+| Scan | 16 chains, shift through each | 16 chains of 408 to 497 flops, every bit as expected | make scan-shift, route-early-lift |
 | Reset | no control output unknown after reset | none, on the synthesized netlist and the RTL in Icarus | make xcheck |
 
 ## Status
@@ -58,30 +60,34 @@ narrower than at the freeze.
 Closed: the specification (`doc/`), the reference model, the RTL of every
 unit, the self-checking testbench with its twelve runs and three figures,
 coverage, the constraints by mode, synthesis, floorplan, power grid, scan
-insertion, placement, the clock tree within its insertion target and the
-clock-pin slew bar, global and detailed routing with no marker, fill and
-GDS, the ECO round, setup and hold at every corner, DRC and LVS, IR drop,
-the RTL comparison, the idle and partial-load
-power ratios, and the project's scripts for the clock, cell, outline,
-scan, reset and power targets, each seen to fail on a bad input.
+insertion, placement, the clock tree within its insertion and skew targets
+and the clock-pin slew bar, global and detailed routing with no marker,
+fill and GDS, the ECO round, setup and hold at every corner, DRC and LVS,
+IR drop, the RTL comparison, the idle and partial-load power ratios, and
+the project's scripts for the clock, cell, outline, scan, reset and power
+targets, each seen to fail on a bad input.
 
-The full `signoff run` of `make signoff` gave SIGNOFF OPEN with 27 checks
-passed. The misses, each in `signoff/pending` with its figure:
+The full `signoff run` of `make signoff` gave SIGNOFF OPEN with 26 checks
+passed. The one miss is in `signoff/pending` with its figures:
 
-- core_clk skew at SS, 91.0 ps against 80 ps (project script). One leaf
-  gate of the profile accumulator clocks its address registers 90 ps before
-  the latest register. `flow/cts.tcl` now lifts such gates (66.8 ps spread
-  at the tree stage on this run's placed database), which is not routed
-  yet.
 - The all-modules mutant draw catches 25 of 30 (26 needed). None of the
-  five survivors shows at the ports for a legal stream.
+  five survivors shows at the ports for a legal stream. Four of them were
+  also built by hand into a copy of the RTL, and all twelve bench runs pass
+  on each.
 
-Hold missed by 12.8 ps at SS on the routed design before the ECO round,
-and the ECO round (`flow/eco.tcl`) closed it with 74 hold buffers. Its
-detailed route works over the whole die and took 1 h 18 min.
+The core_clk skew at SS was 91.0 ps on the design before (route-leaves).
+The tree stage now gives delay buffers to a leaf gate whose registers all
+come early, and the routed skew is 72.4 ps. A trial that split the
+lanes' wire-bound clock leaves (cts-slew-split) routed with 55.8 ps of
+clock slew but 77.5 ps of skew and 12.8 ps less setup slack, and was not
+kept.
 
-The clock-pin slew passes with 0.3 ps to spare, on a lane tree leaf of
-the search group. The twelve bench runs take about 27 s under `signoff`.
+Hold missed by 13.1 ps at SS on the routed design before the ECO round,
+and the ECO round (`flow/eco.tcl`) closed it with 73 hold buffers. Its
+detailed route works over the whole die and took 1 h 4 min.
+
+The clock-pin slew passes with 2.8 ps to spare, on a leaf of the SAD
+lanes' tree. The twelve bench runs take about 27 s under `signoff`.
 CI took 26 minutes in a dry run of 94f9767, against its 20-minute aim,
 while a detailed route shared the machine.
 
