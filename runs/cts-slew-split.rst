@@ -114,3 +114,49 @@ margin and 12.8 ps of setup. ``flow/cts.tcl`` is back at the script of
 f670443, and the final design is that of ``route-early-lift.rst``. A
 later change for the slew margin should split the wire-bound leaves
 without sizing more tree stages, so that the ceiling stays where it is.
+
+Later tree-stage trials
+-----------------------
+
+Two more variants of p18 were run at the tree stage only, on the same
+placed database, and are not routed and not in the flow. Both keep the
+sizing threshold of 52 ps at SS and its two passes, and add a third pass
+that only splits BUFx24 leaves whose flops read over 46 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage
+     - f670443
+     - p20: split into two BUFx24
+     - p21: split into two BUFx12
+   * - Leaves split
+     - 0
+     - 4
+     - 4
+   * - Balancing ceiling, SS with derates (ps)
+     - 372.3
+     - 377.9
+     - 376.2
+   * - Worst core_clk flop slew, SS (ps)
+     - 52.7 (lanes leaf)
+     - 52.3 (edge leaf, BUFx16f)
+     - 52.2 (edge leaf, BUFx16f)
+   * - core_clk flop pins over 45 ps at SS
+     - 231
+     - 159
+     - 158
+   * - core_clk spread at SS (ps)
+     - 66.8
+     - 65.4
+     - 65.4
+   * - Setup / hold WNS after repair, SS (ps)
+     - +55.7 / +12.1
+     - +57.2 / +11.9
+     - +56.9 / +12.1
+
+Each split still raised the lanes' ceiling by 4 to 6 ps, with halves of
+either size, and the worst pins moved to an edge unit leaf that the
+sizing passes had left at BUFx16f. Neither variant is worth a routed run
+as it stands.
+
