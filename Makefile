@@ -8,6 +8,7 @@ CONFIG := signoff/band_detector.toml
 -include scripts/scan/scan.mk
 -include scripts/xcheck/xcheck.mk
 -include scripts/targets/targets.mk
+-include scripts/mutants/mutants.mk
 
 .PHONY: test lock bench-signoff early signoff signoff-scripts
 

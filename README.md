@@ -71,9 +71,11 @@ The full `signoff run` of `make signoff` gave SIGNOFF OPEN with 26 checks
 passed. The one miss is in `signoff/pending` with its figures:
 
 - The all-modules mutant draw catches 25 of 30 (26 needed). None of the
-  five survivors shows at the ports for a legal stream. Four of them were
-  also built by hand into a copy of the RTL, and all twelve bench runs pass
-  on each.
+  five survivors shows at the ports for a legal stream. Built by hand into
+  copies of the RTL (`make mutant-traces`), each gives m_mv and ring
+  outputs equal to the design's at every clock edge of all twelve bench
+  runs, survivor 7 with test_mode high (runs/mutant-port-traces.rst).
+  Sign-off's proofs of all five ended undecided.
 
 The core_clk skew at SS was 91.0 ps on the design before (route-leaves).
 The tree stage now gives delay buffers to a leaf gate whose registers all
@@ -109,6 +111,7 @@ and which the project needs.
 | `make targets` | core_clk insertion delay and skew at SS, TT and FF, SLVT share, gated flops, utilization and outline |
 | `make power` | the idle, partial-load and full-load power figures (`POWER_DB=` for a laid-out database) |
 | `make scan-shift`, `make xcheck` | a shift through all 16 scan chains, and the four-state reset check in Icarus |
+| `make mutant-traces` | the mutant survivors built by hand, with their port values compared with the design's at every clock edge of the twelve runs |
 
 Each project check has a `-fails` target that shows it failing on a bad
 input. `build/` holds every result and is rebuilt from the committed files.
