@@ -10,10 +10,16 @@ CONFIG := signoff/band_detector.toml
 -include scripts/targets/targets.mk
 -include scripts/mutants/mutants.mk
 
-.PHONY: test lock bench-signoff early signoff signoff-scripts
+.PHONY: test test-parts lock bench-signoff early signoff signoff-scripts
 
 # landing checks
-test: lock bench-signoff check-floorplan early
+# The sign-off checks of the sources and the flow through placement share no
+# file, so they run side by side; each target's output is printed whole when
+# it ends.
+test:
+	$(MAKE) --no-print-directory -j2 --output-sync=target test-parts
+
+test-parts: lock bench-signoff check-floorplan early
 
 lock:
 	signoff lock
@@ -21,8 +27,10 @@ lock:
 bench-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-early: build/flow/place/band_detector.odb
-	signoff run $(CONFIG) --early build/flow/place/band_detector.odb --out build/signoff/early
+# the placed database by the flow's own name for it, so that make knows how
+# to build it when this target is reached first
+early: $(PLACE_DB)
+	signoff run $(CONFIG) --early $(PLACE_DB) --out build/signoff/early
 
 # sign-off
 # The layout is rebuilt to GDS with its ECO round and hand-off views, the

@@ -103,7 +103,7 @@ and which the project needs.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the landing checks: `make test` |
-| `make test` | lock, design, bench, coverage and mutants under `signoff`, the flow through global placement, the floorplan and scan check, and `signoff run --early` on the placed database |
+| `make test` | lock, design, bench, coverage and mutants under `signoff`, beside the flow through global placement, the floorplan and scan check, and `signoff run --early` on the placed database |
 | `make -f tb/tb.mk bench` | the twelve testbench runs in Verilator |
 | `make place` | synthesis, floorplan, power grid, scan and placement |
 | `make cts route finish eco views` | clock tree, routing, fill and GDS, the ECO round, and the hand-off views (netlist, LEF, Liberty and SPEF at SS and FF, SDC by mode) |
