@@ -68,7 +68,8 @@ the project's scripts for the clock, cell, outline, scan, reset and power
 targets, each seen to fail on a bad input.
 
 The full `signoff run` of `make signoff` gave SIGNOFF OPEN with 26 checks
-passed. The one miss is in `signoff/pending` with its figures:
+passed. The one miss is in `signoff/pending` with its figures, beside a note on
+the locked cell count:
 
 - The all-modules mutant draw catches 25 of 30 (26 needed). None of the
   five survivors shows at the ports for a legal stream. Built by hand into
@@ -76,6 +77,11 @@ passed. The one miss is in `signoff/pending` with its figures:
   outputs equal to the design's at every clock edge of all twelve bench
   runs, survivor 7 with test_mode high (runs/mutant-port-traces.rst).
   Sign-off's proofs of all five ended undecided.
+- The locked limits give cells = 100000, twice the requirements' estimate
+  of about 50,000, so sign-off's size bar stands at 150,000 cells instead
+  of 75,000. The design's 44,699 cells (sign-off's count) meet both. A row
+  of the project's own in `signoff/pending` records it; the check itself
+  passes.
 
 The core_clk skew at SS was 91.0 ps on the design before (route-leaves).
 The tree stage now gives delay buffers to a leaf gate whose registers all
