@@ -96,8 +96,11 @@ detailed route works over the whole die and took 1 h 4 min.
 
 The clock-pin slew passes with 2.8 ps to spare, on a leaf of the SAD
 lanes' tree. The twelve bench runs take about 27 s under `signoff`.
-CI took 26 minutes in a dry run of 94f9767, against its 20-minute aim,
-while a detailed route shared the machine.
+CI took 18 minutes 17 s in a dry run of fa53023 (a clean clone with an
+empty HOME, the machine otherwise idle), against its 20-minute aim: `make
+test` now runs the sign-off checks of the sources beside the flow through
+placement. Before, in series, a dry run of 94f9767 took 26 minutes while a
+detailed route shared the machine.
 
 ## Use
 
