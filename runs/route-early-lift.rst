@@ -86,3 +86,14 @@ Decision
 This is the final design. The skew row leaves the pending list, and
 mutants remain the only open check. The second run, of the tree trial
 p18, is recorded in ``cts-slew-split.rst``.
+
+Repeat at 5413a6c
+-----------------
+
+``make signoff`` from a clean checkout of 5413a6c (the flow unchanged; the
+commits since add the mutant port traces, the CI change, documents and a
+pending row), with this run's build folder copied in, found every stage's
+inputs unchanged and ran only sign-off and the project's scripts, in 37
+minutes. It gave SIGNOFF OPEN with 26 checks
+passed and only mutants open, every script passed, and runs/signoff.csv came
+out equal to this run's.
