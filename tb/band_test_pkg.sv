@@ -629,12 +629,26 @@ package band_test_pkg;
       band_config_t config_set;
       int pair_slot;
       int flat_rows[6];
+      int scene_start[4];
+      int scene_noise[7];
 
       flat_rows = '{14, 15, 42, 43, 78, 79};
 
-      // four bands lock; the pair has the 12-row band at rows 91 to 102 and the next band from row 104
+      // four bands lock; the pair has the 12-row band at rows 91 to 102 and the next band from row 104.
+      // The content of these seven frames is fixed, so that the scene reaches its case whatever the
+      // seed: with random noise and text offsets, the 12-row band's speed missed the agreement
+      // threshold once in 13 of 400 seeds, and it was not locked at frame 7. The values are those
+      // that seed 1 draws, and the same number of values is drawn as before, so that the rest of the
+      // run is unchanged.
+      scene_start = '{124, 334, 976, 836};
+      scene_noise = '{-1959092748, -1563406168, 1918446290, -831106979, -2024089970, 536678328, -1937433221};
+      for (int text = 0; text < 4; text++) begin
+        void'(scroll(51 + text, 0));
+        offsets[51 + text] = scene_start[text];
+      end
       for (int index = 1; index <= 7; index++) begin
         frame = new_frame(index, 256, 144);
+        frame.noise_seed = scene_noise[index - 1];
         frame.add_band(8, 13, scroll(51, -3), 51);
         frame.add_band(32, 39, scroll(52, 4), 52);
         frame.add_band(91, 11, scroll(53, 5), 53);
@@ -1346,7 +1360,9 @@ package band_test_pkg;
       closing_frame();
     endtask
 
-    // both resets, each from a falling edge of its own clock, for a whole number of its cycles
+    // both resets, each from a falling edge of its own clock, for a whole number of its cycles. With
+    // ring_delay 0 the ring reset starts where the task is entered, which may be a rising edge of
+    // ring_clk, so its wait is kept off the rising edge; core_cycles always starts from a falling edge.
     task both_at(int core_delay, int ring_delay, int core_length, int ring_length);
       fork
         begin
@@ -1360,7 +1376,7 @@ package band_test_pkg;
           repeat (ring_delay) begin
             align_ring();
           end
-          wait_ps(10 * $urandom_range(400));
+          wait_ps(off_rising_ps(10 * $urandom_range(400), RING_PERIOD, ring_phase + RING_PERIOD / 2.0));
           ring_rst_n = 1'b0;
           repeat (ring_length) #(RING_PERIOD);
           ring_reset_release();

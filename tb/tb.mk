@@ -18,7 +18,7 @@ VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps --top-module band_detec
 MAKE_FLAGS := OPT_FAST=-O1 OPT_GLOBAL=-O1
 RUN_ARGS ?=
 
-.PHONY: bench build bench-ranges-fails bench-period-fails $(addprefix run-,$(RUNS))
+.PHONY: bench build bench-ranges-fails bench-period-fails bench-soak bench-soak-fails $(addprefix run-,$(RUNS))
 
 # a run passes when its last line is BENCH PASS and it printed no error
 bench: $(addprefix run-,$(RUNS))
@@ -65,4 +65,28 @@ bench-period-fails: $(PROGRAM)
 	  echo "a run given a period of 2 ns fails, as it must"; \
 	else \
 	  echo "a run given a period of 2 ns did not fail"; exit 1; \
+	fi
+
+# The twelve runs from seeds 1 to SOAK_SEEDS, SOAK_JOBS at a time
+# (scripts/bench/soak.sh). The landing checks run seed 1 alone.
+SOAK_SEEDS ?= 100
+SOAK_JOBS ?= 8
+
+bench-soak: $(PROGRAM)
+	bash $(ROOT)/scripts/bench/soak.sh $(PROGRAM) $(BUILD)/soak 1 $(SOAK_SEEDS) $(SOAK_JOBS)
+
+# The soak must fail (exit 1) on a copy of the RTL whose edge unit never
+# passes a beat on (beat_valid stuck at 0).
+SOAK_BROKEN := $(BUILD)/soak_broken
+
+bench-soak-fails:
+	rm -rf $(SOAK_BROKEN) && mkdir -p $(SOAK_BROKEN) && cp -r $(ROOT)/rtl $(SOAK_BROKEN)/rtl
+	sed -i 's/assign beat_valid = stage6_valid \& stage6_flags.keep;/assign beat_valid = 1'"'"'b0;/' $(SOAK_BROKEN)/rtl/edge_unit.sv
+	grep -q "assign beat_valid = 1'b0;" $(SOAK_BROKEN)/rtl/edge_unit.sv
+	$(MAKE) -f $(ROOT)/tb/tb.mk build BUILD=$(SOAK_BROKEN) RTL_DIR=$(SOAK_BROKEN)/rtl
+	@status=0; bash $(ROOT)/scripts/bench/soak.sh $(SOAK_BROKEN)/obj/Vband_detector_tb $(SOAK_BROKEN)/soak 1 2 $(SOAK_JOBS) || status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	  echo "the soak fails on the broken copy, as it must"; \
+	else \
+	  echo "the soak did not fail on the broken copy (exit $$status)"; exit 1; \
 	fi

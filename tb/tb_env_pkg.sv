@@ -145,6 +145,17 @@ package tb_env_pkg;
     wait_ps(longint'((($floor((now - base) / RING_PERIOD) + 1.0) * RING_PERIOD + base - now) * 1000.0));
   endtask
 
+  // a wait before a reset is asserted, one picosecond longer where it would end on a rising edge of
+  // the reset's own clock (first rising edge at rise_ns): a reset must be asserted away from the edge
+  // that samples it, since the check of the next cycle expects that edge to have cleared the registers
+  function automatic longint off_rising_ps(longint ps, real period_ns, real rise_ns);
+    real since;
+    real into;
+    since = $realtime + real'(ps) / 1000.0 - rise_ns;
+    into = since - $floor(since / period_ns + 0.5) * period_ns;
+    return into < 0.0005 && into > -0.0005 ? ps + 1 : ps;
+  endfunction
+
   function automatic bit at_ring_fall();
     real since;
     since = $realtime - ring_phase;

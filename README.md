@@ -123,6 +123,7 @@ and which the project needs.
 | `make targets` | core_clk insertion delay and skew at SS, TT and FF, SLVT share, gated flops, utilization and outline |
 | `make power` | the idle, partial-load and full-load power figures (`POWER_DB=` for a laid-out database) |
 | `make scan-shift`, `make xcheck` | a shift through all 16 scan chains, and the four-state reset check in Icarus |
+| `make -f tb/tb.mk bench-soak SOAK_SEEDS=N` | the twelve runs from seeds 1 to N (100 by default), several at a time |
 | `make mutant-traces` | the mutant survivors built by hand, with their port values compared with the design's at every clock edge of the twelve runs |
 
 Each project check has a `-fails` target that shows it failing on a bad
