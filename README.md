@@ -99,6 +99,12 @@ detailed route works over the whole die and took 1 h 4 min.
 
 The clock-pin slew passes with 2.8 ps to spare, on a leaf of the SAD
 lanes' tree. The twelve bench runs take about 27 s under `signoff`.
+Sign-off runs the bench from seeds 1 to 3 only. A soak of the twelve runs
+from seeds 1 to 400 (runs/bench-seed-soak.rst) found two faults of the
+bench, not of the design: a scene that gave a 12-row band no frame to spare
+before its lock check (18 seeds), and a ring reset that could be asserted
+on the rising edge that samples it (1 seed). Both are fixed, seed 1's runs
+are unchanged, and all 4,800 runs pass.
 CI took 18 minutes 17 s in a dry run of fa53023 (a clean clone with an
 empty HOME, the machine otherwise idle), against its 20-minute aim: `make
 test` now runs the sign-off checks of the sources beside the flow through
