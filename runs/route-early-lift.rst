@@ -97,3 +97,12 @@ inputs unchanged and ran only sign-off and the project's scripts, in 37
 minutes. It gave SIGNOFF OPEN with 26 checks
 passed and only mutants open, every script passed, and runs/signoff.csv came
 out equal to this run's.
+
+Repeat at 881199c
+-----------------
+
+After the bench's two fixes (bench-seed-soak), ``make signoff`` ran again
+the same way from a clean checkout of 881199c, in 31 minutes: SIGNOFF OPEN
+with 26 checks passed and only mutants open (25 of 30, the same five
+survivors), gatesim 24 of 24 with the changed bench, every script passed,
+and runs/signoff.csv came out equal to this run's.

@@ -16,10 +16,11 @@ The design is **not signed off**. `make signoff` from a clean checkout of
 redone), and ran the full `signoff run` (SIGNOFF OPEN, 26 checks passed,
 figures in `runs/signoff.csv`) and the project's scripts with no manual
 step. Every project script passes. The one miss, the mutant bar, stands in
-`signoff/pending` with its figures (see Status). `make signoff` from a clean
-checkout of 5413a6c, with that run's build folder copied in, found every
-stage up to date, ran sign-off and the scripts again (37 minutes) and gave
-the same verdict and the same figures.
+`signoff/pending` with its figures (see Status). `make signoff` from clean
+checkouts of 5413a6c and of 881199c (after two fixes to the bench), with
+that run's build folder copied in, found every stage up to date, ran
+sign-off and the scripts again (37 and 31 minutes) and gave the same verdict
+and the same figures.
 
 ## Targets and results
 
