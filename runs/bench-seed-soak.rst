@@ -71,6 +71,6 @@ passes with the change, its ring reset asserted 1 ps after the edge.
 Bench after the changes
 -----------------------
 
-All twelve runs from seeds 1 to 400 with the changed bench: 4,800 of 4,800
-passed. This soak was run with the same pass rule, twelve at a time, by a
-loop written before ``scripts/bench/soak.sh``.
+All twelve runs from seeds 1 to 400 with the changed bench, by
+``make -f tb/tb.mk bench-soak SOAK_SEEDS=400 SOAK_JOBS=12`` at 881199c:
+4,800 of 4,800 passed, 400 for each run, in 16 minutes with the build.
