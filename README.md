@@ -106,8 +106,9 @@ bench, not of the design: a scene that gave a 12-row band no frame to spare
 before its lock check (18 seeds), and a ring reset that could be asserted
 on the rising edge that samples it (1 seed). Both are fixed, seed 1's runs
 are unchanged, and all 4,800 runs pass.
-CI took 18 minutes 17 s in a dry run of fa53023 (a clean clone with an
-empty HOME, the machine otherwise idle), against its 20-minute aim: `make
+CI took 18 minutes 17 s in a dry run of fa53023 and 18 minutes 14 s in
+one of 29d0df9 (each a clean clone with an empty HOME, the machine
+otherwise idle), against its 20-minute aim: `make
 test` now runs the sign-off checks of the sources beside the flow through
 placement. Before, in series, a dry run of 94f9767 took 26 minutes while a
 detailed route shared the machine.
