@@ -81,7 +81,7 @@ the locked cell count:
   outputs equal to the design's at every clock edge of all twelve bench
   runs, survivor 7 with test_mode high (runs/mutant-port-traces.rst).
   Sign-off's proofs of all five ended undecided.
-- The locked limits give cells = 100000, twice the requirements' estimate
+- The locked limits give cells = 100000, twice the specification's estimate
   of about 50,000, so sign-off's size bar stands at 150,000 cells instead
   of 75,000. The design's 44,699 cells (sign-off's count) meet both. A row
   of the project's own in `signoff/pending` records it; the check itself
