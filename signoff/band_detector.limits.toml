@@ -77,3 +77,8 @@ max = 2500
 [[goal]]
 figure = "bench_max_override_cycles"
 max = 4
+
+# outline fixed at RTL freeze: die 210.384 x 153.360 um
+[[goal]]
+figure = "die_area_um2"
+max = 32265
