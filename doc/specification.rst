@@ -502,8 +502,10 @@ less than the other inputs of their stream.
 Floorplan
 ---------
 
-The RTL is frozen, and with it the outline, which the flow derived from the
-figures below:
+The RTL is frozen, and with it the outline. The flow sets the die and core
+to the figures below (DIE_AREA and CORE_AREA of the floorplan stage), and the
+limits hold the die area to at most 32,265 µm² as a goal. The floorplan and
+scan check fails a placed design whose die or core differs from them.
 
 .. list-table::
    :header-rows: 1
@@ -524,17 +526,28 @@ figures below:
      - 1.372 to 1
      - 1.383 to 1
 
-Utilization of the routed design is 52.9% (cells, taps and macros over the
-core, without fill). Synthesis that keeps every register as written took
-463 cells off the netlist, and the derived outline is 0.432 µm narrower
-than at the freeze (210.816 by 153.360 µm die). From the freeze on, an RTL
-change needs a reason from a report, a review finding or a failing test. The RTL last changed at 79a63c6.
+The outline is derived from the synthesized netlist. Its cells take
+6,339 µm² and their scan flops grow by 573 µm², so 6,912 µm² of cells are
+placed. With 15% growth to routing and the macros' 8,427 µm² (four 256x64
+at 702 µm² and four 256x128 at 1,404 µm²), the core needs
+(6,912 × 1.15 + 8,427) / 0.54 = 30,325 µm². At 1.4 to 1 its width rounds up
+to 206.064 µm (477 sites of 0.432 µm) and its height to 149.040 µm (69 pairs
+of rows of 2.16 µm), and a margin of 2.16 µm on each side gives the die.
+The first synthesis at the freeze had 463 more cells, because it did not yet
+keep every register as written, and gave a die one site column wider
+(210.816 by 153.360 µm). The flow fixes the later outline, which the limits
+hold as their goal. From the freeze on, an RTL change needs a reason from a
+report, a review finding or a failing test. The RTL last changed at 79a63c6.
 
-Standard cells were estimated at
-7,000 µm² after repair. The macros take 8,427 µm² (four 256x64 at 702 µm² and
-four 256x128 at 1,404 µm²). At 54% utilization, counted as cells and macros
-over the core area, the core needs (7,000 + 8,427) / 0.54 = 28,570 µm². At
-1.4 to 1 this is about 200 by 143 µm, rounded to the row and site grid.
+Utilization is counted as standard cells, taps included, and macros over
+the core area, without fill. Its tolerance around the specification's 54%
+comes from two allowances. The rounding of the core up to whole row pairs
+and sites adds at most 2.16 / 149.040 + 0.432 / 206.064 = 1.66% to its
+area, which brings 54% down to 53.1%. The growth to routing is an estimate
+and may fall 3 points either side of 15%, which moves utilization by
+0.03 × 6,912 / 30,712 = 0.68 points. The outline script accepts 52.4% to
+54.7%. The routed design's utilization is 52.96% (route-early-lift), with
+the cells grown by 13.4% from synthesis.
 
 The eight macros stand in one row along the north edge, flush with the core
 edge, in back-to-back pairs. Each pair has its pin edges facing outward, so
@@ -676,8 +689,10 @@ typical-only SRAM views are estimates.
      -
      -
    * - Cells
-     - about 50,000 (estimate)
-     - placement report
+     - about 50,000 (estimate), with a ceiling of 100,000 in the limits,
+       twice the estimate because synthesis settings alone move the count
+       by about half. Sign-off fails a design over 1.5 times the ceiling.
+     - sign-off and placement report
      - 47,428 after synthesis, 53,653 placed with taps, clock and hold
        buffers
      - runs/route-early-lift (0acddb1)
@@ -699,7 +714,7 @@ typical-only SRAM views are estimates.
    * - Utilization
      - 54%
      - own script in CI
-     - 53.0% routed
+     - 52.96% routed
      - runs/route-early-lift (0acddb1)
    * - Static IR drop
      - at most 3% per rail at full load, with 1.0 mW for each 256x64 and

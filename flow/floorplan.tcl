@@ -20,17 +20,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# core from the placed cell area, the growth to routing and the macros
-# sizes snap to 2.16 um in y (8 rows, 45 M4 tracks) and 0.432 um in x
+# outline fixed at the RTL freeze
+# sizes sit on 2.16 um in y (8 rows, 45 M4 tracks) and 0.432 um in x
 # (8 sites, 9 M5 tracks), so that rows, tracks and the macros' pins line up
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set placed_area [expr {$cell_area + $scan_growth}]
-set core_area [expr {($placed_area * $::env(GROWTH) + $macro_area) / $utilization}]
-set core_width [expr {ceil(sqrt($core_area * $::env(CORE_ASPECT)) / 0.432) * 0.432}]
-set core_height [expr {ceil($core_area / $core_width / 2.16) * 2.16}]
-set margin 2.16
-set core [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
-set die [list 0 0 [expr {2 * $margin + $core_width}] [expr {2 * $margin + $core_height}]]
+set die $::env(DIE_AREA)
+set core $::env(CORE_AREA)
+set margin [lindex $core 0]
+set core_width [expr {[lindex $core 2] - [lindex $core 0]}]
+set core_height [expr {[lindex $core 3] - [lindex $core 1]}]
 initialize_floorplan -die_area $die -core_area $core -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
@@ -39,9 +36,10 @@ puts $report [format "synthesized cells %10.1f um2" $cell_area]
 puts $report [format "scan flop growth  %10.1f um2" $scan_growth]
 puts $report [format "growth to routing %10.2f" $::env(GROWTH)]
 puts $report [format "macros            %10.1f um2" $macro_area]
-puts $report [format "target use        %10.1f %%" $::env(CORE_UTILIZATION)]
 puts $report [format "core              %10.1f um2 (%.3f x %.3f um)" \
   [expr {$core_width * $core_height}] $core_width $core_height]
+puts $report [format "use after growth  %10.1f %%" \
+  [expr {100 * (($cell_area + $scan_growth) * $::env(GROWTH) + $macro_area) / ($core_width * $core_height)}]]
 
 # macro row along the north edge, west to east
 # each pair stands back to back, R0 (pins west) then MY (pins east), so every

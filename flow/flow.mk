@@ -26,9 +26,12 @@ export PLACE_DENSITY ?= 0.60
 export PLACE_TIMING_DRIVEN ?= 1
 export PLACE_ROUTABILITY_DRIVEN ?= 1
 
-# floorplan targets
+# floorplan
+# The outline is fixed at the RTL freeze. The specification derives it from
+# the synthesized area, the growth to routing and the 54% utilization target.
+export DIE_AREA := 0 0 210.384 153.360
+export CORE_AREA := 2.16 2.16 208.224 151.200
 export CORE_UTILIZATION := 54
-export CORE_ASPECT := 1.4
 export GROWTH := 1.15
 export MACRO_HALO := 2.0
 export CHANNEL_MIN := 10.0
@@ -73,7 +76,7 @@ $(eval $(call stamp,synth,$(VERILOG_FILES) $(PROJECT_DIR)/design.json \
   $(SAD_LANES) $(ASAP7_USE_VT) $(ADDER_MAP_FILE) $(SYNTH_ARGS) $(DONT_USE_CELLS)))
 $(eval $(call stamp,floorplan,$(NETLIST) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/floorplan.tcl \
   $(FLOW_DIR)/pins.tcl,\
-  $(CORE_UTILIZATION) $(CORE_ASPECT) $(GROWTH) $(MACRO_HALO) $(CHANNEL_MIN) $(ROW_MIN_WIDTH)))
+  $(DIE_AREA) $(CORE_AREA) $(GROWTH) $(MACRO_HALO) $(CHANNEL_MIN) $(ROW_MIN_WIDTH)))
 $(eval $(call stamp,pdn,$(FLOORPLAN_DB) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/pdn.tcl,$(MACRO_HALO)))
 $(eval $(call stamp,scan,$(PDN_DB) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/scan.tcl))
 $(eval $(call stamp,place,$(SCAN_DB) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/place.tcl \
@@ -130,7 +133,8 @@ image: $(PLACE_DB)
 check-floorplan: $(REPORTS)
 	CHECK_DB=$(PLACE_DB) $(OPENROAD) $(PROJECT_DIR)/scripts/check_floorplan.tcl
 
-# the check must fail on a copy with one line buffer macro 5 um below the north edge
+# the check must fail on a copy with one line buffer macro 5 um below the north
+# edge, and on one whose die is a site column (0.432 um) wider
 check-floorplan-fails: $(REPORTS)
 	rm -f $(BUILD_DIR)/moved_macro.odb
 	echo 'read_db $(PLACE_DB); foreach inst [lsort [[ord::get_db_block] getInsts]] { \
@@ -143,3 +147,12 @@ check-floorplan-fails: $(REPORTS)
 	CHECK_DB=$(BUILD_DIR)/moved_macro.odb $(OPENROAD) $(PROJECT_DIR)/scripts/check_floorplan.tcl \
 	  > $(BUILD_DIR)/logs/check_fails.log 2>&1; test $$? -eq 1
 	grep '^FAIL macro [0-9] north edge' $(BUILD_DIR)/logs/check_fails.log
+	rm -f $(BUILD_DIR)/wider_die.odb
+	echo 'read_db $(PLACE_DB); set block [ord::get_db_block]; set die [$$block getDieArea]; \
+	  set wider [odb::Rect]; $$wider init [$$die xMin] [$$die yMin] \
+	  [expr {[$$die xMax] + round(0.432 * [$$block getDbUnitsPerMicron])}] [$$die yMax]; \
+	  $$block setDieArea $$wider; write_db $(BUILD_DIR)/wider_die.odb' | openroad -exit -no_init -no_splash
+	test -s $(BUILD_DIR)/wider_die.odb
+	CHECK_DB=$(BUILD_DIR)/wider_die.odb $(OPENROAD) $(PROJECT_DIR)/scripts/check_floorplan.tcl \
+	  > $(BUILD_DIR)/logs/check_outline_fails.log 2>&1; test $$? -eq 1
+	grep '^FAIL die outline' $(BUILD_DIR)/logs/check_outline_fails.log

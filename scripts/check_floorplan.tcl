@@ -25,9 +25,22 @@ proc overlaps {a b} {
 }
 
 # the flow's settings
-foreach {name expected} {CORE_UTILIZATION 54 CORE_ASPECT 1.4 SCAN_CHAINS 16} {
+foreach {name expected} {CORE_UTILIZATION 54 SCAN_CHAINS 16} {
   judge "setting $name" [expr {[info exists ::env($name)] && $::env($name) == $expected}] \
     "[expr {[info exists ::env($name)] ? $::env($name) : "unset"}], not $expected"
+}
+
+# outline fixed at the RTL freeze, in microns
+set frozen {die {0 0 210.384 153.360} core {2.16 2.16 208.224 151.200}}
+foreach {label name} {die DIE_AREA core CORE_AREA} {
+  set setting [expr {[info exists ::env($name)] ? $::env($name) : ""}]
+  set same [expr {[llength $setting] == 4}]
+  foreach value $setting expected [dict get $frozen $label] {
+    if {![string is double -strict $value] || abs($value - $expected) > 0.0005} {
+      set same 0
+    }
+  }
+  judge "setting $name" $same "{$setting}, not {[dict get $frozen $label]}"
 }
 judge "setting CHANNEL_MIN" [expr {$::env(CHANNEL_MIN) >= 10}] "$::env(CHANNEL_MIN) um"
 judge "setting MACRO_HALO" [expr {$::env(MACRO_HALO) > 0}] "$::env(MACRO_HALO) um"
@@ -42,6 +55,16 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
 # outline
+foreach {label box} [list die [$block getDieArea] core $core] {
+  set placed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set expected {}
+  foreach value [dict get $frozen $label] {
+    lappend expected [expr {round($value * $dbu)}]
+  }
+  judge "$label outline" [expr {$placed eq $expected}] \
+    [format "%s is %.3f %.3f %.3f %.3f um, not {%s}" $label {*}[lmap value $placed {microns $value}] \
+    [dict get $frozen $label]]
+}
 set width [microns [$core dx]]
 set height [microns [$core dy]]
 judge "outline ratio" [expr {abs($width / $height - 1.4) <= 0.05}] \

@@ -49,6 +49,16 @@ switch $case {
     $square init [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + [$die dx]}]
     $block setDieArea $square
   }
+  sparse {
+    # die and core 5% larger each way, so the outline is 10% too large
+    foreach {getter setter} {getDieArea setDieArea getCoreArea setCoreArea} {
+      set box [$block $getter]
+      set larger [odb::Rect]
+      $larger init [$box xMin] [$box yMin] [expr {[$box xMin] + round([$box dx] * 1.05)}] \
+        [expr {[$box yMin] + round([$box dy] * 1.05)}]
+      $block $setter $larger
+    }
+  }
   crowded {
     # four more profile SRAMs, left unplaced
     set master [$db findMaster fakeram_256x128]

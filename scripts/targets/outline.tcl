@@ -3,7 +3,9 @@ need_database outline
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-set utilization_range {44.0 55.0}
+# 54% less the outline's snap to the row and site grid, and 3 points either way
+# on the 15% growth of the cell area to routing
+set utilization_range {52.4 54.7}
 set ratio_range {1.35 1.45}
 
 proc microns {value} {
@@ -50,7 +52,7 @@ if {$utilization < [lindex $utilization_range 0] || $utilization > [lindex $util
 }
 
 # verdict
-set text [format "utilization %.1f%% (%.0f to %.0f%%), %s, %s, ratio %s" $utilization {*}$utilization_range \
+set text [format "utilization %.2f%% (%.1f to %.1f%%), %s, %s, ratio %s" $utilization {*}$utilization_range \
   $figure(die) $figure(core) [join $ratio_range " to "]]
 if {[llength $missed]} {
   append text ", " [join $missed ", "]

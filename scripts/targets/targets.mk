@@ -61,7 +61,7 @@ endef
 targets-fails:
 	rm -rf $(TARGETS_FAILS)
 	mkdir -p $(TARGETS_FAILS)
-	$(foreach case,slvt ungated square crowded slow_clock,$(call bad_input,$(case)))
+	$(foreach case,slvt ungated square sparse crowded slow_clock,$(call bad_input,$(case)))
 	head -c 1000000 $(TARGET_DB) > $(TARGETS_FAILS)/truncated.odb
 	printf '%s\n' '*SPEF "ieee 1481-1999"' '*DESIGN "band_detector"' '*DATE ""' '*VENDOR ""' '*PROGRAM ""' \
 	  '*VERSION ""' '*DESIGN_FLOW "NAME_SCOPE LOCAL" "PIN_CAP NONE"' '*DIVIDER /' '*DELIMITER :' \
@@ -73,6 +73,7 @@ targets-fails:
 	$(call target_fails,slvt,cells,$(TARGETS_FAILS)/slvt.odb,SLVT share over its limit)
 	$(call target_fails,ungated,cells,$(TARGETS_FAILS)/ungated.odb,gated share under its limit)
 	$(call target_fails,square,outline,$(TARGETS_FAILS)/square.odb,die ratio outside its range)
+	$(call target_fails,sparse,outline,$(TARGETS_FAILS)/sparse.odb,utilization outside its range)
 	$(call target_fails,crowded,outline,$(TARGETS_FAILS)/crowded.odb,utilization outside its range)
 	$(call target_fails,unbuilt,clock_ss,$(TARGETS_UNBUILT_DB),no clock tree)
 	$(call target_fails,slow_clock,clock_ff,$(TARGETS_FAILS)/slow_clock.odb,insertion over its limit)

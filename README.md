@@ -39,7 +39,7 @@ the typical-only SRAM views are estimates.
 | Cells | about 50,000 | 47,428 after synthesis and 44,699 logic cells in sign-off's count, 53,653 with taps, clock and hold buffers | signoff run and make targets, route-early-lift |
 | SLVT share | at most 28% of cells | 0% | make targets, route-early-lift |
 | Clock-gated flops | at least 92% | 99.3% (7,815 of 7,867) | make targets, route-early-lift |
-| Utilization | 54% | 53.0% (cells, taps and macros over the core) | make targets, route-early-lift |
+| Utilization | 54% | 52.96% (cells, taps and macros over the core, without fill) | make targets, route-early-lift |
 | Outline | about 1.4 to 1 | core 206.1 by 149.0 µm (1.383), die 210.4 by 153.4 µm (1.372) | make targets, route-early-lift |
 | Routing | clean, M1 to M7 for signals | no router marker, no antenna violation; sign-off routing, DRC and LVS pass | route-early-lift, signoff run |
 | Static IR drop | at most 3% per rail | 1.19% (static, full-load workload, SRAMs at their stated power, fed over the M9 pins) | signoff run, route-early-lift |
@@ -72,8 +72,7 @@ the project's scripts for the clock, cell, outline, scan, reset and power
 targets, each seen to fail on a bad input.
 
 The full `signoff run` of `make signoff` gave SIGNOFF OPEN with 26 checks
-passed. The one miss is in `signoff/pending` with its figures, beside a note on
-the locked cell count:
+passed. The one miss is in `signoff/pending` with its figures:
 
 - The all-modules mutant draw catches 25 of 30 (26 needed). None of the
   five survivors shows at the ports for a legal stream. Built by hand into
@@ -81,11 +80,6 @@ the locked cell count:
   outputs equal to the design's at every clock edge of all twelve bench
   runs, survivor 7 with test_mode high (runs/mutant-port-traces.rst).
   Sign-off's proofs of all five ended undecided.
-- The locked limits give cells = 100000, twice the specification's estimate
-  of about 50,000, so sign-off's size bar stands at 150,000 cells instead
-  of 75,000. The design's 44,699 cells (sign-off's count) meet both. A row
-  of the project's own in `signoff/pending` records it; the check itself
-  passes.
 
 The core_clk skew at SS was 91.0 ps on the design before (route-leaves).
 The tree stage now gives delay buffers to a leaf gate whose registers all
