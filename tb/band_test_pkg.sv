@@ -741,6 +741,43 @@ package band_test_pkg;
       closing_frame();
       expect_scene(slot_at(2049) >= 0 && model.slot(slot_at(2049)).last_row == 2061, "band found at rows 2,049 to 2,061");
       expect_scene(slot_at(100) < 0, "run of 269 rows at rows 100 to 368 ignored");
+
+      // A locked slot is the smaller part of a merge, so it is freed and stays empty for two frames while
+      // fields run over its rows. A new band then takes it with a cleared tracker.
+      config_set = band_config_reset();
+      config_set.detector_enable = 1'b0;
+      configure(config_set);
+      play(new_frame(17, 256, 16), null, -1);
+      configure(band_config_reset());
+      for (int index = 18; index <= 28; index++) begin
+        frame = new_frame(index, 256, 96);
+        if (index <= 24) begin
+          frame.add_band(28, 17, scroll(67, 3), 67);
+          frame.add_band(47, 19, scroll(68, -2), 68);
+        end else begin
+          frame.add_band(28, 38, scroll(68, -2), 68);
+        end
+        if (index >= 27) begin
+          frame.add_band(76, 15, scroll(69, 1), 69);
+        end
+        field = new_field(frame);
+        field.edge_percent = 30;
+        play(frame, field, 4);
+
+        if (index == 24) begin
+          expect_scene(slot_at(28) == 0 && model.slot(0).locked, "band at rows 28 to 45 locked in slot 0");
+          expect_scene(slot_at(47) == 1, "band at rows 47 to 66 in slot 1");
+        end
+        if (index == 26 || index == 27) begin
+          expect_scene(!model.slot(0).occupied && slot_at(28) == 1, "merged band in slot 1, slot 0 empty");
+        end
+        if (index == 28) begin
+          expect_scene(slot_at(76) == 0 && !model.slot(0).locked && model.slot(0).measurements == 0,
+                       "new band in slot 0 with a cleared tracker");
+        end
+      end
+      drain();
+      closing_frame();
     endtask
 
     // lock, misses, drop, and the caption that fades while standing still
@@ -858,6 +895,54 @@ package band_test_pkg;
         if (index == 7) begin
           expect_scene(model.slot(slot).locked, "band at the last row locked after four agreeing frames");
         end
+      end
+
+      // The next tuser cuts row 0 short after 64 beats, while the measurement of the frame before still runs,
+      // so two frame ends wait for it and both tables are written in the row 0 after. The cut frame has no
+      // line length, so the band's next measurement is invalid, and it stays locked over the one miss.
+      for (int index = 8; index <= 11; index++) begin
+        frame = new_frame(index, 256, 40);
+        frame.hblank = 0;
+        frame.vblank = 0;
+        frame.add_band(24, 15, scroll(71, 3), 71);
+        if (index == 9) begin
+          frame.cut_row = 0;
+          frame.cut_beat = 64;
+        end
+        play(frame, null, index <= 9 ? -1 : 2);
+
+        slot = slot_at(24);
+        if (index == 10) begin
+          expect_scene(slot >= 0 && model.measurement(slot).frame == model.frames_ended() && !model.measurement(slot).valid,
+                       "band measured after the cut frame, invalid");
+          expect_scene(slot >= 0 && model.slot(slot).locked, "band at the last row locked over the cut frame");
+        end
+        if (index == 11) begin
+          expect_scene(slot >= 0 && model.measurement(slot).frame == model.frames_ended() && model.measurement(slot).valid,
+                       "band measured again after the cut frame");
+        end
+      end
+      drain();
+      closing_frame();
+    endtask
+
+    // The band is locked at the last row, is not found in frame 9 but is still measured in agreement,
+    // which counts as a miss, and frame 10 is cut after 64 beats of row 0. Both frame ends wait for
+    // one count. The design counts frame 9 with the cut frame's flags, as an agreeing frame, so this
+    // run fails on it and is not one of sign-off's runs.
+    task run_tracker_two_writes();
+      video_frame frame;
+
+      for (int index = 1; index <= 12; index++) begin
+        frame = new_frame(index, 256, 40);
+        frame.hblank = 0;
+        frame.vblank = 0;
+        frame.add_band(24, 15, scroll(71, 3), 71, index == 9, 0);
+        if (index == 10) begin
+          frame.cut_row = 0;
+          frame.cut_beat = 64;
+        end
+        play(frame, null, index == 9 || index == 10 ? -1 : 2);
       end
       drain();
       closing_frame();
@@ -1025,6 +1110,7 @@ package band_test_pkg;
     task run_errors();
       video_frame frame;
       band_measurement latest;
+      band_config_t config_set;
 
       // row 50 lies between the bands, row 88 is the last row of the lower band
       for (int index = 1; index <= 14; index++) begin
@@ -1064,6 +1150,40 @@ package band_test_pkg;
       end
       drain();
       closing_frame(1920);
+
+      // slot 3's search stops at beat 160 of its last row, which leaves its stored profile invalid, so the
+      // next frame measures against it in vain and the frame after that measures again
+      config_set = band_config_reset();
+      config_set.detector_enable = 1'b0;
+      configure(config_set);
+      play(new_frame(20, 256, 16), null, -1);
+      configure(band_config_reset());
+      for (int index = 21; index <= 26; index++) begin
+        frame = new_frame(index, 256, 80);
+        frame.add_band(4, 13, scroll(84, 3), 84);
+        frame.add_band(22, 13, scroll(85, -2), 85);
+        frame.add_band(40, 13, scroll(86, 4), 86);
+        frame.add_band(58, 13, scroll(87, -3), 87);
+        if (index == 24) begin
+          frame.row_length[71] = 160;
+        end
+        play(frame, null, 4);
+
+        latest = slot_at(58) == 3 ? model.measurement(3) : null;
+        if (index == 24) begin
+          expect_scene(slot_at(58) == 3 && model.slot(3).last_row == 71, "bottom band in slot 3 at rows 58 to 71");
+        end
+        if (index == 25) begin
+          expect_scene(latest != null && latest.frame == model.frames_ended() && !latest.profile_previous && !latest.valid,
+                       "slot 3 measured against the profile of its cut search, invalid");
+        end
+        if (index == 26) begin
+          expect_scene(latest != null && latest.frame == model.frames_ended() && latest.valid,
+                       "slot 3 measured again against a whole profile");
+        end
+      end
+      drain();
+      closing_frame();
     endtask
 
     // gaps anywhere in a line, also in the last rows of the bands
@@ -1503,6 +1623,7 @@ package band_test_pkg;
         "core_reset": run_core_reset();
         "ring_reset": run_ring_reset();
         "both_resets": run_both_resets();
+        "tracker_two_writes": run_tracker_two_writes();
         default: fail($sformatf("unknown test %s", name));
       endcase
       drain();

@@ -18,7 +18,7 @@ VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps --top-module band_detec
 MAKE_FLAGS := OPT_FAST=-O1 OPT_GLOBAL=-O1
 RUN_ARGS ?=
 
-.PHONY: bench build bench-ranges-fails bench-period-fails bench-soak bench-soak-fails $(addprefix run-,$(RUNS))
+.PHONY: bench bench-misses build bench-ranges-fails bench-period-fails bench-soak bench-soak-fails $(addprefix run-,$(RUNS))
 
 # a run passes when its last line is BENCH PASS and it printed no error
 bench: $(addprefix run-,$(RUNS))
@@ -39,6 +39,21 @@ $(PROGRAM): $(RTL) $(BENCH) $(MODELS) $(ROOT)/design.json
 
 $(addprefix run-,$(RUNS)): run-%: $(PROGRAM)
 	-cd $(ROOT) && timeout 600 $(PROGRAM) +test=$* $(RUN_ARGS) +period_ns=1 > $(BUILD)/run.$*.log 2>&1
+
+# runs that fail on the design, each a miss listed in signoff/pending, and
+# kept out of sign-off's runs until the design is fixed
+MISSES := tracker_two_writes
+
+bench-misses: $(PROGRAM)
+	@cd $(ROOT) && failed=0; for run in $(MISSES); do \
+	  timeout 600 $(PROGRAM) +test=$$run $(RUN_ARGS) +period_ns=1 > $(BUILD)/run.$$run.log 2>&1; \
+	  last=$$(grep -v '^FIGURE \|^- \|^\s*$$' $(BUILD)/run.$$run.log | tail -n 1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $(BUILD)/run.$$run.log; then \
+	    echo "$$run pass"; \
+	  else \
+	    echo "$$run FAIL: $$(grep -m1 -o 'Assertion failed.*' $(BUILD)/run.$$run.log)"; failed=1; \
+	  fi; \
+	done; exit $$failed
 
 # The tracker run must fail on a copy of the RTL whose override loads its
 # block-row ranges only in the update cycle, so that a field keeps the ranges
