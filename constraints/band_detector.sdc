@@ -71,6 +71,6 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # asserted asynchronously and released through a reset synchronizer in its
 # own domain. test_mode is free here, so the pins also reach the synchronous
 # resets past the synchronizers, as in shift, and the bound is the shift
-# period. func.sdc keeps 1 ns on the synchronizers.
+# period. func.sdc sources this file and keeps the same bound.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]

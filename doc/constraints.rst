@@ -144,13 +144,14 @@ Reset bound
 
 core_rst_n and ring_rst_n are asynchronous. Each is asserted straight at the
 clear pins of its reset_synchronizer and released through its two stages, so
-the pins take the same 1000 ps bound with no hold check, and carry no input
-delay. In test_mode the bypass mux connects each pin straight to the
-synchronous resets of its domain. That path is timed only in the flow file and
-in shift mode, where the tester holds the pins through the shift and the bound
-is the shift period (10000 ps). A bound of 1000 ps there held back hold repair
-on the ring_clk registers, whose inputs need about 300 ps of padding for the
-ring's hold uncertainty, and the reset reaches them through the same logic.
+the pins carry no input delay and no hold check. In test_mode the bypass mux
+connects each pin straight to the synchronous resets of its domain, where the
+tester holds the pins through the shift. Both modes and the flow bound the
+pins at the shift period (10000 ps), because a bound of 1000 ps held back
+hold repair on the ring_clk registers, whose inputs need about 300 ps of
+padding for the ring's hold uncertainty, and the reset reaches them through
+the same logic. In functional mode the bound covers only the wire to the
+synchronizers' clear pins.
 
 Exceptions
 ----------
@@ -174,12 +175,10 @@ Exceptions
    * - set_false_path -hold between ring_clk and core_clk
      - both
      - Hold has no meaning between asynchronous clocks.
-   * - set_max_delay 1000 -ignore_clock_latency from core_rst_n and ring_rst_n
-     - functional
-     - The resets are asynchronous and released through reset synchronizers.
    * - set_max_delay 10000 -ignore_clock_latency from core_rst_n and ring_rst_n
-     - shift, and the flow file
-     - The tester holds the resets through the shift, and test_mode routes
+     - both
+     - The resets are asynchronous and released through reset synchronizers.
+       In shift the tester holds them through the shift, and test_mode routes
        them past the synchronizers into the synchronous resets.
    * - set_false_path -hold from core_rst_n and ring_rst_n
      - both

@@ -552,39 +552,51 @@ the cells grown by 13.4% from synthesis.
 The eight macros stand in one row along the north edge, flush with the core
 edge, in back-to-back pairs. Each pair has its pin edges facing outward, so
 every channel between pairs serves two pin edges and each channel at the ends
-serves one. The macros take 8 × 16.72 = 133.8 µm of the 200 µm width. The
-remaining 66.2 µm gives 10 µm to each end channel and 15.4 µm to each of the
-three channels between pairs.
+serves one. The macros take 8 × 16.72 = 133.76 µm of the 206.064 µm core
+width. The remaining 72.304 µm is split into five equal channels of
+14.448 µm on the 0.048 µm grid, and the east end channel also takes the
+0.064 µm left over. The positions below are those of the final database of
+route-early-lift, in die coordinates, in which the core starts at
+x = 2.160 µm.
 
 .. list-table::
    :header-rows: 1
 
    * - Macro
      - x (µm)
+     - y (µm)
      - Orientation
    * - line buffer, even words
-     - 10.0 to 26.7
+     - 16.608 to 33.328
+     - 109.200 to 151.200
      - R0 (pins west)
    * - line buffer, odd words
-     - 26.7 to 43.4
+     - 33.328 to 50.048
+     - 109.200 to 151.200
      - MY (pins east)
    * - profile accumulator, even words
-     - 58.9 to 75.6
+     - 64.496 to 81.216
+     - 109.200 to 151.200
      - R0
    * - profile accumulator, odd words
-     - 75.6 to 92.3
+     - 81.216 to 97.936
+     - 109.200 to 151.200
      - MY
    * - band profile, slot 0
-     - 107.7 to 124.4
+     - 112.384 to 129.104
+     - 67.200 to 151.200
      - R0
    * - band profile, slot 1
-     - 124.4 to 141.1
+     - 129.104 to 145.824
+     - 67.200 to 151.200
      - MY
    * - band profile, slot 2
-     - 156.6 to 173.3
+     - 160.272 to 176.992
+     - 67.200 to 151.200
      - R0
    * - band profile, slot 3
-     - 173.3 to 190.0
+     - 176.992 to 193.712
+     - 67.200 to 151.200
      - MY
 
 Under the 42 µm macros the cells have a strip 101 µm tall and 92 µm wide
