@@ -794,7 +794,9 @@ registers, so the tree's insertion delay does not eat into them.
    * - m_mv outputs
      - 550 ps
      - 420 ps
-     - driven straight from registers beside the east pins
+     - driven straight from the override's output registers, placed about
+       100 µm west of the east pins (x 88.7 to 107.4 µm) behind buffers, the
+       block's worst path at +64.7 ps in route-early-lift
    * - ring ports
      - 4.0 ns
      - 5.7 ns
