@@ -11,5 +11,6 @@ them. It is one flat ASAP7 block at 1.0 GHz with eight SRAM macros.
    specification
    interface
    integration
+   power
    constraints
    design_review

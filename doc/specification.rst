@@ -737,18 +737,18 @@ typical-only SRAM views are estimates.
    * - Full-load standard-cell power
      - reference for the two ratios
      - own power script
-     - 1,547.8 µW at TT, extracted
-     - runs/route-early-lift (0acddb1)
+     - 1,570.5 µW at TT, extracted
+     - *Power*, route-early-lift database
    * - Partial-load standard-cell power
      - at most 60% of full load
      - own power script
-     - 54.2% (838.2 µW)
-     - runs/route-early-lift (0acddb1)
+     - 54.1% (849.5 µW)
+     - *Power*, route-early-lift database
    * - Idle standard-cell power
      - at most 15% of full load
      - own power script
-     - 14.3% (221.3 µW)
-     - runs/route-early-lift (0acddb1)
+     - 14.1% (221.3 µW)
+     - *Power*, route-early-lift database
    * - Flops behind clock gates
      - at least 92%
      - own script
@@ -945,6 +945,9 @@ that their gates give.
 Results
 ~~~~~~~
 
+The routed design meets both limits. Its figures, by part, unit and SRAM,
+are in *Power*, the power report that is handed over with the block.
+
 .. list-table::
    :header-rows: 1
 
@@ -954,22 +957,29 @@ Results
      - Limit
      - Result
    * - Idle
-     - 293.6 µW
-     - 28.1%
+     - 221.3 µW
+     - 14.1%
      - 15%
-     - fails
+     - meets
    * - Partial load
-     - 640.4 µW
-     - 61.3%
+     - 849.5 µW
+     - 54.1%
      - 60%
-     - fails
+     - meets
    * - Full load
-     - 1,045.3 µW
+     - 1,570.5 µW
      -
      -
      -
 
-These are estimates. They come from the synthesized netlist written on 25
+These come from the final routed database of route-early-lift with
+extracted parasitics, at TT, 0.70 V and 25 C, without the macros.
+
+The first estimate, from the synthesized netlist before any layout, failed
+both limits: 293.6 µW idle (28.1%), 640.4 µW at partial load (61.3%) and
+1,045.3 µW at full load. Its idle figure is broken down below.
+
+That estimate came from the synthesized netlist written on 25
 December 2026 at 12:04 UTC (sha256 241bd3df6257), without layout or
 parasitics, and the macros are left out because their view is typical only.
 The activity is that of the testbench at commit 25811d7, simulated and read
@@ -1007,7 +1017,7 @@ the eight macros against about 1 mW (estimate) for the cells. That is about
 RTL freeze
 ----------
 
-The outline and the RTL are not frozen yet. The core of about 200 by 143 µm
-is set from the first placed trial and then fixed at RTL freeze, when the
-outline joins the sign-off limits. ``SAD_LANES`` is chosen at the first
-synthesis. Until then the floorplan figures in this document are estimates.
+The RTL is frozen, with its last change at 79a63c6, and the outline with it,
+as given under Floorplan. ``SAD_LANES`` is 64, chosen at the first
+synthesis. An RTL change from the freeze on needs a reason from a report, a
+review finding or a failing test.

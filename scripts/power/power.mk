@@ -41,7 +41,7 @@ POWER_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps \
 
 power: $(POWER_SIM)
 	$(MAKE) --no-print-directory -f $(POWER_MK) -j 3 power-windows
-	rm -f $(POWER_DIR)/power.rpt $(POWER_REPORT)
+	rm -f $(POWER_DIR)/power.rpt $(POWER_DIR)/power.results $(POWER_REPORT)
 	cd $(POWER_ROOT) && POWER_DIR=$(POWER_DIR) POWER_STAGE=$(POWER_STAGE) POWER_SOURCE=$(POWER_NETLIST) \
 	  POWER_REPORT=$(POWER_DIR)/power.rpt $(POWER_TOOL) $(POWER_SCRIPTS)power.tcl \
 	  > $(POWER_DIR)/power.log 2>&1; status=$$?; \
@@ -126,3 +126,47 @@ power-gate-fails: $(POWER_DIR)/design.odb
 	grep '^Idle  ' $(POWER_OPEN_DIR)/open-gate.rpt
 	grep -q '^Idle ratio: FAIL' $(POWER_OPEN_DIR)/open-gate.rpt
 	@echo "power-gate-fails: the idle ratio failed with $(POWER_OPEN_GATE) held open"
+
+# The power document is written from the results of the last power run and
+# from sign-off's full run of the same database, for example
+# make power-doc POWER_DB=build/flow/final/band_detector.odb POWER_RUN="route-early-lift (0acddb1)"
+POWER_RUN ?=
+POWER_SIGNOFF ?= $(POWER_ROOT)/build/signoff/full
+POWER_DOC ?= $(POWER_ROOT)/doc/power.rst
+POWER_DOC_TOOL = POWER_SIGNOFF=$(abspath $(POWER_SIGNOFF)) POWER_RUN="$(POWER_RUN)" tclsh $(POWER_SCRIPTS)power_doc.tcl
+
+.PHONY: power-doc power-doc-fails
+
+power-doc:
+	@test -n "$(POWER_RUN)" || { echo "power-doc: POWER_RUN must name the run, as in runs/"; exit 1; }
+	cd $(POWER_ROOT) && POWER_RESULTS=$(POWER_DIR)/power.results POWER_DOC=$(abspath $(POWER_DOC)) $(POWER_DOC_TOOL)
+
+# Each bad copy of the results, or of sign-off's report, must stop the
+# generator with its own message and leave no document. The unchanged inputs
+# must pass first.
+POWER_DOC_FAILS := $(POWER_DIR)/doc-fails
+
+power-doc-fails:
+	@test -n "$(POWER_RUN)" || { echo "power-doc-fails: POWER_RUN must name the run, as in runs/"; exit 1; }
+	test -s $(POWER_DIR)/power.results
+	rm -rf $(POWER_DOC_FAILS)
+	mkdir -p $(POWER_DOC_FAILS)
+	cd $(POWER_ROOT) && POWER_RESULTS=$(POWER_DIR)/power.results POWER_DOC=$(POWER_DOC_FAILS)/good.rst $(POWER_DOC_TOOL)
+	grep -v '^figure partial ' $(POWER_DIR)/power.results > $(POWER_DOC_FAILS)/no-partial.results
+	grep -v '^figure [a-z]* unit/' $(POWER_DIR)/power.results > $(POWER_DOC_FAILS)/no-units.results
+	sed '$$a total 1.0e-03' $(POWER_DIR)/power.results > $(POWER_DOC_FAILS)/unparsed.results
+	sed 's|^figure workload dynamic/gated .*|figure workload dynamic/gated 1.0e-03|' $(POWER_DIR)/power.results \
+	  > $(POWER_DOC_FAILS)/parts.results
+	sed 's|^sha256 .*|sha256 0000|' $(POWER_DIR)/power.results > $(POWER_DOC_FAILS)/database.results
+	cd $(POWER_ROOT) && for case in no-partial no-units unparsed parts database; do \
+	  ! POWER_RESULTS=$(POWER_DOC_FAILS)/$$case.results POWER_DOC=$(POWER_DOC_FAILS)/$$case.rst $(POWER_DOC_TOOL) \
+	    > $(POWER_DOC_FAILS)/$$case.out 2>&1 || exit 1; \
+	  test ! -e $(POWER_DOC_FAILS)/$$case.rst || exit 1; \
+	  cat $(POWER_DOC_FAILS)/$$case.out; \
+	done
+	grep -q 'no figure for the partial workload' $(POWER_DOC_FAILS)/no-partial.out
+	grep -q 'no unit figures for idle' $(POWER_DOC_FAILS)/no-units.out
+	grep -q 'line [0-9]* is not understood: total' $(POWER_DOC_FAILS)/unparsed.out
+	grep -q '^POWER DOC FAIL workload: parts add up to' $(POWER_DOC_FAILS)/parts.out
+	grep -q 'sign-off ran on a database of sha256' $(POWER_DOC_FAILS)/database.out
+	@echo "power-doc-fails: a missing workload, missing units, an unknown line, parts that miss the total and another database were each rejected"

@@ -1,5 +1,6 @@
 suppress_msg 1212
 source [file join [file dirname [info script]] windows.tcl]
+source [file join [file dirname [info script]] units.tcl]
 
 set power_dir $::env(POWER_DIR)
 set stage $::env(POWER_STAGE)
@@ -15,6 +16,10 @@ set supply 0.70
 proc fail {message} {
   puts "POWER FAIL $message"
   exit 1
+}
+
+proc uw {watts} {
+  return [format %.1f [expr {$watts * 1e6}]]
 }
 
 proc read_text {path} {
@@ -56,9 +61,14 @@ if {$database eq ""} {
   link_design band_detector
 } else {
   read_db $database
+
+  # Instance names take dots for slashes, as the SAIF gives them. Tree
+  # buffers named after a gated clock net keep the net's escape before the
+  # slash, and it must go too, or the SPEF read back misses their pins and
+  # the nets that drive them get no wire capacitance.
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {[string first / $name] >= 0 && ![$inst rename [string map {/ .} $name]]} {
+    if {[string first / $name] >= 0 && ![$inst rename [string map [list "\\/" . / .] $name]]} {
       fail "$name cannot take the name that the SAIF gives it"
     }
   }
@@ -114,9 +124,9 @@ if {$database eq ""} {
 set scene [sta::cmd_scene]
 
 # every net that drives a load must carry wire capacitance
+set bare 0
+set loaded 0
 if {$database ne ""} {
-  set bare 0
-  set loaded 0
   foreach net [get_nets *] {
     if {[llength [sta::net_load_pins $net]] == 0} {
       continue
@@ -216,6 +226,77 @@ set tree_cells [concat $trunk_cells $trunk_gates $branch_cells]
 set flop_count [llength [get_cells -hierarchical -filter "ref_name =~ DFF* || ref_name =~ SDF*"]]
 set gate_count [llength [get_cells -hierarchical -filter "ref_name =~ ICG*"]]
 
+# breakdown classes: the part of every cell, and its unit
+# Cells of the tree that sit at the top level form a unit of their own, so
+# that the units' rows add up to the total.
+set part_of {}
+foreach cell $trunk_cells {
+  dict set part_of [get_full_name $cell] ungated
+}
+foreach cell $trunk_gates {
+  dict set part_of [get_full_name $cell] ungated
+}
+foreach cell $branch_cells {
+  dict set part_of [get_full_name $cell] gated
+}
+set cell_classes {}
+set sram_names {}
+set units {}
+foreach cell [get_cells -hierarchical *] {
+  if {[get_property $cell is_hierarchical] || [get_property $cell liberty_cell] eq ""} {
+    continue
+  }
+  set name [get_full_name $cell]
+  set master [get_property $cell ref_name]
+  set unit [unit_of $name]
+  if {[string match fakeram* $master]} {
+    lappend cell_classes $cell sram $name
+    lappend sram_names $name
+    dict set sram_masters $name $master
+    continue
+  }
+  if {[dict exists $part_of $name]} {
+    set part [dict get $part_of $name]
+  } elseif {[regexp {^(DFF|SDF|DHL|DLL|ICG)} $master]} {
+    set part sequential
+  } else {
+    set part combinational
+  }
+  if {$unit eq ""} {
+    set unit [expr {$part in {ungated gated} ? "top.clock" : "top.other"}]
+  }
+  dict set units $unit 1
+  lappend cell_classes $cell $part $unit
+}
+set units [lsort [dict keys $units]]
+set parts {ungated gated sequential combinational}
+
+# per-cell power of one window, in W, by part, by unit and by SRAM
+proc breakdown {} {
+  global cell_classes scene parts units sram_names
+  foreach part $parts {
+    set sums(dynamic/$part) 0.0
+    set sums(leakage/$part) 0.0
+  }
+  foreach unit $units {
+    set sums(unit/$unit) 0.0
+  }
+  foreach name $sram_names {
+    set sums(sram/$name) 0.0
+  }
+  foreach {cell part unit} $cell_classes {
+    lassign [sta::instance_power $cell $scene] internal switching leakage
+    if {$part eq "sram"} {
+      set sums(sram/$unit) [expr {$sums(sram/$unit) + $internal + $switching + $leakage}]
+      continue
+    }
+    set sums(dynamic/$part) [expr {$sums(dynamic/$part) + $internal + $switching}]
+    set sums(leakage/$part) [expr {$sums(leakage/$part) + $leakage}]
+    set sums(unit/$unit) [expr {$sums(unit/$unit) + $internal + $switching + $leakage}]
+  }
+  return [array get sums]
+}
+
 # The clock ports' own nets have no driving cell, so report_power leaves
 # them out. Their switching power is added at the clock rate.
 proc net_power {capacitance clock} {
@@ -278,9 +359,33 @@ foreach name [dict keys $windows] {
   set dynamic [expr {$total_internal + $total_switching - $macro_internal - $macro_switching}]
   set leakage [expr {$total_leakage - $macro_leakage}]
 
+  # The breakdown must add up to the design's own sums, so that no cell is
+  # left out or counted twice. OpenSTA's leakage of the cells one by one
+  # comes to about 0.1 uW more than its leakage of the whole design, so the
+  # sums are held to 0.5%.
+  set split [breakdown]
+  set cells_sum 0.0
+  set sram_sum 0.0
+  dict for {key value} $split {
+    if {[string match sram/* $key]} {
+      set sram_sum [expr {$sram_sum + $value}]
+    } elseif {![string match unit/* $key]} {
+      set cells_sum [expr {$cells_sum + $value}]
+    }
+  }
+  set macro_total [expr {$macro_internal + $macro_switching + $macro_leakage}]
+  if {abs($cells_sum - $dynamic - $leakage) > 5e-3 * ($dynamic + $leakage)
+      || abs($sram_sum - $macro_total) > 5e-3 * $macro_total} {
+    fail "$name: the breakdown gives [uw $cells_sum] uW of cells and [uw $sram_sum] uW of SRAMs,\
+ the design [uw [expr {$dynamic + $leakage}]] and [uw $macro_total] uW"
+  }
+  foreach key [dict keys $split] {
+    dict set split $key [expr {[dict get $split $key] * $length * 1e3}]
+  }
+
   # energies in pJ
   set tree [dynamic_power $tree_cells]
-  dict set measured $name [dict merge $result [dict create \
+  dict set measured $name [dict merge $result $split [dict create \
     length $length dynamic_w $dynamic leakage_w $leakage tree_w $tree \
     energy [expr {($dynamic + $leakage) * $length * 1e3}] \
     leakage_energy [expr {$leakage * $length * 1e3}] \
@@ -369,6 +474,39 @@ if {[catch {
 } message]} {
   fail "the figures cannot be computed: $message"
 }
+
+# whole-frame breakdown, which must add up to the totals both ways
+set breakdown_keys {}
+foreach key [dict keys [dict get $measured idle.idle]] {
+  if {[regexp {^(dynamic|leakage|unit|sram)/} $key]} {
+    lappend breakdown_keys $key
+  }
+}
+set breakdown_figures {}
+if {[catch {
+  foreach key $breakdown_keys {
+    set added [expr {$key in {dynamic/ungated unit/top.clock} ? $trunk_net_power : 0.0}]
+    dict set breakdown_figures $key [lindex [frame_figures $key $added] 0]
+  }
+} message]} {
+  fail "the breakdown cannot be computed: $message"
+}
+dict for {workload total} $figures {
+  set by_part 0.0
+  set by_unit 0.0
+  foreach key $breakdown_keys {
+    set value [dict get $breakdown_figures $key $workload]
+    if {[string match unit/* $key]} {
+      set by_unit [expr {$by_unit + $value}]
+    } elseif {![string match sram/* $key]} {
+      set by_part [expr {$by_part + $value}]
+    }
+  }
+  if {abs($by_part - $total) > 5e-3 * $total || abs($by_unit - $total) > 5e-3 * $total} {
+    fail "$workload: the parts add up to [uw $by_part] uW and the units to [uw $by_unit] uW, not [uw $total] uW"
+  }
+}
+
 set idle [dict get $measured idle.idle]
 foreach {part values} [list total $figures leakage $leakage_figures "clock tree" $tree_figures] {
   dict for {workload value} $values {
@@ -379,9 +517,6 @@ foreach {part values} [list total $figures leakage $leakage_figures "clock tree"
 }
 
 # report
-proc uw {watts} {
-  return [format %.1f [expr {$watts * 1e6}]]
-}
 
 set source $::env(POWER_SOURCE)
 if {[string first [pwd]/ $source] == 0} {
@@ -495,6 +630,47 @@ lappend lines "Idle ratio: $idle_result, partial-load ratio: $partial_result"
 file mkdir [file dirname $report_path]
 set channel [open $report_path w]
 puts $channel [join $lines \n]
+close $channel
+
+# results for the power document, one item a line, powers in W and
+# energies in pJ
+set results {}
+lappend results "source $source"
+lappend results "sha256 [lindex [exec sha256sum $design_file] 0]"
+lappend results "stage $stage"
+lappend results "parasitics $parasitics"
+lappend results "clocks $clocking"
+lappend results "checkout $commit$changed"
+lappend results "flops $flop_count $core_flops $ring_flops"
+lappend results "limit idle $idle_limit $idle_result [format %.6f $idle_ratio]"
+lappend results "limit partial $partial_limit $partial_result [format %.6f $partial_ratio]"
+lappend results "ports [format %.6e $trunk_net_power]"
+lappend results "bare $bare $loaded"
+dict for {workload value} $figures {
+  lappend results "figure $workload total [format %.6e $value]"
+  foreach key $breakdown_keys {
+    lappend results "figure $workload $key [format %.6e [dict get $breakdown_figures $key $workload]]"
+  }
+}
+foreach name $sram_names {
+  lappend results "sram $name [dict get $sram_masters $name]"
+}
+dict for {name values} $measured {
+  lappend results "window $name [dict get $values frame] [dict get $values cycles] [dict get $values rows]\
+ [dict get $values vectors_in] [format %.3f [dict get $values length]] [format %.6e [dict get $values energy]]"
+  foreach key $breakdown_keys {
+    lappend results "energy $name $key [format %.6e [dict get $values $key]]"
+  }
+}
+dict for {workload settings} $workloads {
+  lappend results "frame $workload [dict get $settings period] [dict get $settings count]"
+  dict for {unit value} [dict get $increments $workload] {
+    lappend results "increment $workload $unit [format %.6e $value]"
+  }
+}
+set results_path [file join [file dirname $report_path] [file rootname [file tail $report_path]].results]
+set channel [open $results_path w]
+puts $channel [join $results \n]
 close $channel
 puts [join $lines \n]
 if {$idle_result ne "PASS" || $partial_result ne "PASS"} {
