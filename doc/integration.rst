@@ -148,7 +148,9 @@ Physical
 
 The die is 210.384 by 153.360 µm with its origin at the lower-left corner.
 The core runs from (2.160, 2.160) to (208.224, 151.200) µm, which is 206.064
-by 149.040 µm in 389 rows of the asap7sc7p5t site. The outline was fixed at
+by 149.040 µm. It holds 389 rows of the asap7sc7p5t site, up to the halo
+below the row of macros, since the channels between the macros are too narrow
+for rows. The outline was fixed at
 RTL freeze.
 
 The eight macros stand in one row along the north edge of the core, in
