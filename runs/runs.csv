@@ -29,3 +29,4 @@ cts-slew-split,"route-leaves placed database; p18: slew threshold 46 ps, BUFx24 
 route-early-lift,"clean checkout of 0acddb1; early leaf gates lifted at the tree stage (f670443); route-leaves placed database",global route and repair,0.0290,0.000,0.0143 (SS),0 (route),,
 route-early-lift,"same; ECO round (73 hold buffers, detailed route 0 markers), final database read by make signoff's sign-off run",ECO and sign-off,0.0647,0.000,0.0063 (FF),0 (route),0 (sign-off drc),
 cts-slew-split,"clean checkout of 9216306; p18 tree; ECO round (80 hold buffers), read by make signoff's sign-off run (not kept)",ECO and sign-off,0.0519,0.000,0.0055 (FF),0 (route),0 (sign-off drc),
+release-clean,"clean clone of e540ea8, empty build folder; make signoff from synthesis to sign-off",ECO and sign-off,0.0647,0.000,0.0063 (FF),0 (route),0 (sign-off drc),

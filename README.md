@@ -8,48 +8,48 @@ flat ASAP7 block with eight SRAM macros, timed for 1.0 GHz at the slow corner,
 with a register ring on its own 100 MHz clock. The block is flat, so the
 sign-off command's own timing is the flat timing.
 
-![Routed design](runs/route-early-lift.png)
+![Routed design, placement density](runs/route-early-lift.png)
 
 The design is **not signed off**. `make signoff` from a clean checkout of
-0acddb1 (run route-early-lift, `runs/route-early-lift.rst`) built it from
-the clock tree to GDS, ECO round and views included, from the placed
-database of the run before, and gave SIGNOFF OPEN: 26 checks passed, and
-the one check that fails, the mutant bar (25 of 30 caught, 26 needed),
-stands in `signoff/pending`. Every project script passed. A clean run from
-an empty build folder of the current flow, whose fixed outline gives the
-same floorplan, is recorded when it ends. A second miss of the project's
-own is also listed in `signoff/pending`: a bench run outside sign-off's
-twelve, `tracker_two_writes`, fails on the frozen RTL (see Status).
+e540ea8 with an empty build folder (run release-clean, `runs/release-clean.rst`)
+built it from synthesis to GDS, ECO round and views included, and gave
+SIGNOFF OPEN: 26 checks passed, and the one check that fails, the
+mutant bar (25 of 30 caught, 26 needed), stands in `signoff/pending`. Every
+project script passed. A second miss of the project's own is also listed
+there: a bench run outside sign-off's twelve, `tracker_two_writes`, fails
+on the frozen RTL (see Status).
 
 ## Targets and results
 
-Figures come from the final layout, that of route-early-lift. Figures that rest on the
+Figures come from the clean run release-clean (`make signoff` from a clean
+checkout of e540ea8), whose layout is the same as that of
+route-early-lift, the run that closed the design. Figures that rest on the
 typical-only SRAM views are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk setup | 1.0 GHz at SS, 0.63 V, 100 C | met in func and shift at SS, TT and FF: +64.7 ps at SS (func) | signoff run, route-early-lift |
-| Hold | no negative slack | met in both modes: +10.9 ps at SS, +9.9 at TT, +6.3 at FF (73 hold buffers added by the ECO round) | signoff run, route-early-lift |
-| Core clock insertion | at most 350 ps | 339.6 ps at SS, 254.7 at TT, 218.6 at FF (extracted, nominal) | make targets, route-early-lift |
-| Core clock skew | at most 80 ps | 72.4 ps at SS, 52.6 at TT, 56.0 at FF (all 7,465 register clock pins) | make targets, route-early-lift |
-| Clock-pin slew | at most 60 ps at TT (sign-off's bar for ASAP7) | 57.2 ps, 0 of 7,867 flops over | signoff run, route-early-lift |
-| Cells | about 50,000 (estimate), ceiling 100,000 | 47,428 after synthesis and 44,699 logic cells in sign-off's count, 53,653 with taps, clock and hold buffers | signoff run and make targets, route-early-lift |
-| SLVT share | at most 28% of cells | 0% | make targets, route-early-lift |
-| Clock-gated flops | at least 92% | 99.3% (7,815 of 7,867) | make targets, route-early-lift |
-| Utilization | 54% (52.4% to 54.7% with the tolerance derived in the specification) | 52.96% (cells, taps and macros over the core, without fill) | make targets, route-early-lift |
-| Outline | about 1.4 to 1, fixed at RTL freeze (die area at most 32,265 µm²) | die 210.384 by 153.360 µm (32,264 µm², 1.372 to 1), core 206.064 by 149.040 µm, set in the flow | make targets, route-early-lift |
-| Routing | clean, M1 to M7 for signals | no router marker, no antenna violation; sign-off routing, DRC and LVS pass | route-early-lift, signoff run |
-| Static IR drop | at most 3% per rail | 1.19% (static, full-load workload, SRAMs at their stated power, fed over the M9 pins) | signoff run, route-early-lift |
-| Idle power | at most 15% of full load | 14.1% (221.3 µW against 1,570.5 µW, TT, extracted) | make power, route-early-lift |
-| Partial-load power | at most 60% of full load | 54.1% (849.5 µW) | make power, route-early-lift |
-| Power with SRAMs | (reported) | sign-off's 25.79 mW for the workload counts 22.08 mW of SRAMs and averages the whole workload run; `doc/power.rst` sets its parts beside the report's own | signoff run, route-early-lift |
+| core_clk setup | 1.0 GHz at SS, 0.63 V, 100 C | met in func and shift at SS, TT and FF: +64.7 ps at SS (func) | signoff run, release-clean |
+| Hold | no negative slack | met in both modes: +10.9 ps at SS, +9.9 at TT, +6.3 at FF (73 hold buffers added by the ECO round) | signoff run, release-clean |
+| Core clock insertion | at most 350 ps | 339.6 ps at SS, 254.7 at TT, 218.6 at FF (extracted, nominal) | make targets, release-clean |
+| Core clock skew | at most 80 ps | 72.4 ps at SS, 52.6 at TT, 56.0 at FF (all 7,465 register clock pins) | make targets, release-clean |
+| Clock-pin slew | at most 60 ps at TT (sign-off's bar for ASAP7) | 57.2 ps, 0 of 7,867 flops over | signoff run, release-clean |
+| Cells | about 50,000 (estimate), ceiling 100,000 | 47,428 after synthesis and 44,699 logic cells in sign-off's count, 53,653 with taps, clock and hold buffers | signoff run and make targets, release-clean |
+| SLVT share | at most 28% of cells | 0% | make targets, release-clean |
+| Clock-gated flops | at least 92% | 99.3% (7,815 of 7,867) | make targets, release-clean |
+| Utilization | 54% (52.4% to 54.7% with the tolerance derived in the specification) | 52.96% (cells, taps and macros over the core, without fill) | make targets, release-clean |
+| Outline | about 1.4 to 1, fixed at RTL freeze (die area at most 32,265 µm²) | die 210.384 by 153.360 µm (32,264 µm², 1.372 to 1), core 206.064 by 149.040 µm, set in the flow | make targets, release-clean |
+| Routing | clean, M1 to M7 for signals | no router marker, no antenna violation; sign-off routing, DRC and LVS pass | release-clean, signoff run |
+| Static IR drop | at most 3% per rail | 1.19% (static, full-load workload, SRAMs at their stated power, fed over the M9 pins) | signoff run, release-clean |
+| Idle power | at most 15% of full load | 14.1% (221.3 µW against 1,570.5 µW, TT, extracted) | make power on the release-clean database |
+| Partial-load power | at most 60% of full load | 54.1% (849.5 µW) | make power on the release-clean database |
+| Power with SRAMs | (reported) | sign-off's 25.79 mW for the workload counts 22.08 mW of SRAMs and averages the whole workload run; `doc/power.rst` sets its parts beside the report's own | signoff run, release-clean |
 | Throughput | 2 pixels a cycle | `pixels_per_cycle` 2.0 | bench workload |
 | Band update | at most 2,500 cycles | `band_update_cycles` 241 | bench workload |
 | Override latency | at most 4 cycles | `override_cycles` 4 | bench |
 | Coverage | 90% of lines and branches | 100% and 100%, three exclusions with reasons | signoff run |
 | Mutants | 85% of 30, 70% of 20 in control | 25 of 30 (one short), 18 of 20 | signoff run |
-| RTL against layout | every register proved (sign-off's rtl check) | 7,869 of 7,869 registers' next states equal | signoff run, route-early-lift |
-| Scan | 16 chains, shift through each | 16 chains of 408 to 497 flops, every bit as expected | make scan-shift, route-early-lift |
+| RTL against layout | every register proved (sign-off's rtl check) | 7,869 of 7,869 registers' next states equal | signoff run, release-clean |
+| Scan | 16 chains, shift through each | 16 chains of 408 to 497 flops, every bit as expected | make scan-shift, release-clean |
 | Reset | no control output unknown after reset | none, on the synthesized netlist and the RTL in Icarus | make xcheck |
 
 ## Status
@@ -109,9 +109,9 @@ runs shared the machine, against its 20-minute aim.
 
 ## Release 1.0
 
-Release 1.0 is the layout of route-early-lift. It is not signed off, for the
+Release 1.0 is the layout of release-clean. It is not signed off, for the
 mutant bar above, and `signoff run --release` on its database fails for
-that reason alone (27 checks passed, mutants failed). After `make signoff`, the
+that reason alone (27 checks passed, mutants failed, runs/release-check.rst). After `make signoff`, the
 hand-off files are built or found as follows.
 
 | Item | Where | Built by |
@@ -122,7 +122,7 @@ hand-off files are built or found as follows.
 | Liberty, SS and FF | `build/flow/views/band_detector_ss.lib`, `_ff.lib` | `make views` |
 | SPEF, SS and FF | `build/flow/views/band_detector_ss.spef`, `_ff.spef` | `make views` |
 | Constraints by mode | `constraints/func.sdc`, `constraints/shift.sdc`, and as written by the tool in `build/flow/views/band_detector_func.sdc`, `_shift.sdc` | `make views` |
-| Power report | `doc/power.rst` | `make power POWER_DB=build/flow/final/band_detector.odb`, then `make power-doc POWER_DB=build/flow/final/band_detector.odb POWER_RUN=route-early-lift` |
+| Power report | `doc/power.rst` | `make power POWER_DB=build/flow/final/band_detector.odb`, then `make power-doc POWER_DB=build/flow/final/band_detector.odb POWER_RUN=release-clean` |
 | Integration notes | `doc/integration.rst` | written from the final database |
 
 ## Use
