@@ -8,7 +8,8 @@ ring. Behaviour at the ports is given in *Band detector interface*. These notes
 give what the chip around the block must provide, and the block as built.
 
 Figures of the layout come from the final routed database of run
-route-early-lift, read with OpenROAD and OpenSTA. Its timing figures rest on
+route-early-lift, read with OpenROAD and OpenSTA. The clean run of release
+1.0 (release-clean) rebuilt the same database, byte for byte. Its timing figures rest on
 the typical-only SRAM views and are therefore estimates.
 
 Clocks
