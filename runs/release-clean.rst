@@ -134,6 +134,17 @@ none could be routed and signed off in it. The margin is recorded as it
 stands. The next trial would be a smaller cluster diameter for the lanes
 tree alone. Hold keeps 6.3 ps at FF and the insertion delay 10.4 ps at SS.
 
+Hand-off files
+--------------
+
+After the run, its clone was brought to a4562bd, which changes only the
+power scripts, documents and records, and the Release 1.0 section of the
+README was followed as written. ``make views`` found every view up to date
+(3 s), ``make power POWER_DB=build/flow/final/band_detector.odb`` took
+5 min 27 s on the simulation windows that the run had left, and ``make
+power-doc POWER_DB=build/flow/final/band_detector.odb POWER_RUN=release-clean``
+wrote doc/power.rst in 7 s. Nothing was missing from the README's steps.
+
 Not checked
 -----------
 
