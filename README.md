@@ -103,8 +103,9 @@ takes about an hour.
 Sign-off runs the bench from seeds 1 to 3 only. A soak of the twelve runs
 from seeds 1 to 400 (runs/bench-seed-soak.rst) found two faults of the
 bench, both fixed, and all 4,800 runs then passed. The twelve runs take
-about 28 s under `signoff`. CI took 18 minutes 14 s in a dry run of
-29d0df9 on an idle machine, and 29 minutes in one of e540ea8 while two full
+about 28 s under `signoff`. CI took 15 minutes 5 s in a dry run of
+35b1958 (a clean clone with an empty HOME) while the power report was
+being rebuilt beside it, and 29 minutes in one of e540ea8 while two full
 runs shared the machine, against its 20-minute aim.
 
 ## Release 1.0
