@@ -202,8 +202,12 @@ set changed_nets {}
 
 # ring input hold
 # At FF a ring input met hold only with the constraints' BUFx4 driver, so each
-# gets a hold buffer of its own after its input buffer, for margin with an
-# ideal driver too. Setup has most of the 10 ns ring period to spare.
+# gets a hold buffer of its own, for margin with an ideal driver too. Setup
+# has most of the 10 ns ring period to spare. Each input runs from its input
+# buffer through a chain of single-load buffers to the ring registers' logic.
+# The new buffer goes in front of the chain's last buffer and beside it, so
+# that the two nets routed again lie near the ring registers and away from
+# the input buffers, whose wires run along the top of the lanes' clock leaves.
 set ring_gates {}
 foreach port [lsort [lmap bterm [$block getBTerms] {$bterm getName}]] {
   if {![string match ring_in_* $port]} {
@@ -225,19 +229,34 @@ foreach port [lsort [lmap bterm [$block getBTerms] {$bterm getName}]] {
   if {$input_buffer eq {}} {
     error "$port: no input buffer found"
   }
+  set last {}
+  set feed {}
+  for {set depth 0} {$depth < 12} {incr depth} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      break
+    }
+    set last $inst
+    set feed $net
+    set net [[$inst findITerm Y] getNet]
+  }
+  if {$last eq {}} {
+    error "$port: no buffer after its input buffer"
+  }
   set name eco1_[string map {in_ {} [ {} ] {}} $port]
   set delayed_net [odb::dbNet_create $block ${name}_net]
   set gate [odb::dbInst_create $block [$db findMaster HB2xp67_ASAP7_75t_R] $name]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $delayed_net
-    }
-  }
-  [$gate findITerm A] connect $net
+  set last_input [$last findITerm A]
+  $last_input disconnect
+  $last_input connect $delayed_net
+  [$gate findITerm A] connect $feed
   [$gate findITerm Y] connect $delayed_net
-  lappend ring_gates [list $gate [$input_buffer getName]]
-  lappend changed_nets $net $delayed_net
+  lappend ring_gates [list $gate [$last getName]]
+  lappend changed_nets $feed $delayed_net
 }
 if {[llength $ring_gates] != 9} {
   error "[llength $ring_gates] ring inputs found, 9 expected"
@@ -250,8 +269,8 @@ if {[llength $ring_gates] != 9} {
 set targets [list [list $count_gate [pin_centre $block [list [list $captured QN] [list $delayed QN] [list $pending QN]]]]]
 lappend targets [list $hold_gate [pin_centre $block $finder_names]]
 foreach entry $ring_gates {
-  lassign $entry gate input_buffer
-  lappend targets [list $gate [pin_centre $block [list [list $input_buffer Y]]]]
+  lassign $entry gate last
+  lappend targets [list $gate [pin_centre $block [list [list $last A]]]]
 }
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
@@ -416,6 +435,57 @@ dict for {name list} $patches {
 }
 
 set routed_names [lmap net [concat $changed_nets $released] {$net getName}]
+
+# line-end caps
+# The router checks corner spacing (20 nm on M3, against 18 nm of side
+# spacing) only between wires that it routes, not against special wires.
+# Caps on every held line end near a routed net kept the router off the
+# neighbouring tracks of all of them and did not converge (runs/eco1-route.rst,
+# trials 7 and 8). Only the two held line ends at which sign-off's routing
+# check found a routed corner too close in trial 5 get one: 2 nm longer and
+# 2 nm wider on each side, which the router keeps its usual spacing from.
+# The caps leave with the special wires after routing.
+set cap_layers [lmap name {M3} {$tech findLayer $name}]
+set cap_length 2
+set cap_side 2
+# held net, and a point at its line end, in database units
+set cap_ends {
+  net3866 26757 76199
+  net5866 57501 76877
+}
+set regions {}
+foreach {name x y} $cap_ends {
+  dict lappend regions $name [list [expr {$x - 50}] [expr {$y - 50}] [expr {$x + 50}] [expr {$y + 50}]]
+}
+proc add_caps {swire layer x1 y1 x2 y2} {
+  global regions cap_length cap_side
+  set name [[$swire getNet] getName]
+  if {![dict exists $regions $name]} {
+    return 0
+  }
+  set near 0
+  foreach region [dict get $regions $name] {
+    lassign $region rx1 ry1 rx2 ry2
+    if {$x2 >= $rx1 && $x1 <= $rx2 && $y2 >= $ry1 && $y1 <= $ry2} {
+      set near 1
+      break
+    }
+  }
+  if {!$near} {
+    return 0
+  }
+  if {$x2 - $x1 > $y2 - $y1} {
+    odb::dbSBox_create $swire $layer [expr {$x1 - $cap_length}] [expr {$y1 - $cap_side}] $x1 [expr {$y2 + $cap_side}] NONE
+    odb::dbSBox_create $swire $layer $x2 [expr {$y1 - $cap_side}] [expr {$x2 + $cap_length}] [expr {$y2 + $cap_side}] NONE
+  } elseif {$y2 - $y1 > $x2 - $x1} {
+    odb::dbSBox_create $swire $layer [expr {$x1 - $cap_side}] [expr {$y1 - $cap_length}] [expr {$x2 + $cap_side}] $y1 NONE
+    odb::dbSBox_create $swire $layer [expr {$x1 - $cap_side}] $y2 [expr {$x2 + $cap_side}] [expr {$y2 + $cap_length}] NONE
+  } else {
+    return 0
+  }
+  return 2
+}
+set caps 0
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
 set paths [odb::dbWirePathItr]
@@ -437,15 +507,30 @@ foreach net [$block getNets] {
           set via [$shape getVia]
         }
         odb::dbSBox_create $swire $via {*}[$shape getViaXY] NONE
+        lassign [$shape getViaXY] via_x via_y
+        foreach via_box [$via getBoxes] {
+          set layer [$via_box getTechLayer]
+          if {$layer in $cap_layers} {
+            incr caps [add_caps $swire $layer [expr {$via_x + [$via_box xMin]}] [expr {$via_y + [$via_box yMin]}] \
+              [expr {$via_x + [$via_box xMax]}] [expr {$via_y + [$via_box yMax]}]]
+          }
+        }
       } else {
         set box [$shape getBox]
-        odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+        set layer [$shape getTechLayer]
+        odb::dbSBox_create $swire $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+        if {$layer in $cap_layers} {
+          incr caps [add_caps $swire $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
       }
     }
   }
   if {[dict exists $patches [$net getName]]} {
     foreach patch [dict get $patches [$net getName]] {
       odb::dbSBox_create $swire {*}$patch NONE
+      if {[lindex $patch 0] in $cap_layers} {
+        incr caps [add_caps $swire {*}$patch]
+      }
     }
     incr patched
   }
@@ -454,7 +539,10 @@ foreach net [$block getNets] {
   $net setSpecial
   lappend held [list $net $wire $swire]
 }
-puts $report "[llength $held] nets held, $patched of them with patches of [dict size $patches], while [llength $changed_nets] changed nets and [llength $released] nets over the new cells are routed"
+if {$caps == 0 || $caps < [llength $cap_ends] / 3 * 2} {
+  error "$caps line-end caps for [expr {[llength $cap_ends] / 3}] held line ends"
+}
+puts $report "[llength $held] nets held, $patched of them with patches of [dict size $patches], with $caps line-end caps on M3, while [llength $changed_nets] changed nets and [llength $released] nets over the new cells are routed"
 flush $report
 
 # The router's access points of the earlier route are cleared, because the

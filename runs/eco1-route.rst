@@ -1,6 +1,9 @@
 Routing the release 1.1 ECO
 ===========================
 
+Trials 1 to 6 were run on 26 December and trials 7 to 9 on 27 December.
+The committed stage is trial 9's.
+
 The ECO stage (``eco/eco1.tcl``) adds eleven cells to a copy of release
 1.0's final database and must route only the nets whose pins changed. Each
 trial below started from that copy (sha256 f94662833c26) and ran the stage
@@ -47,6 +50,21 @@ decided the next.
      - 24 changed
      - 100 markers after four passes; stopped
      - not run
+   * - 7
+     - as 5, ring hold buffers moved; caps on held M2 and M3 line ends
+     - 24 changed
+     - 226, 43, 41, ... 27 markers after eight passes; stopped
+     - not run
+   * - 8
+     - as 7, caps on M3 only and 2 nm long
+     - 24 changed
+     - 350, 49, 83 markers after three passes; stopped
+     - not run
+   * - 9
+     - as 7, caps only on the two held line ends of trial 5's violations
+     - 24 changed
+     - 62, 2, 5, 0 markers, 0 at the end
+     - clean: routing 0 and DRC 0 violations
 
 Trial 1 showed that ``detailed_route`` on a routed database routes every
 net again: its first pass worked over the whole die, as the hold-repair
@@ -149,3 +167,89 @@ coupling. This was read from the DEF and not tried: putting the ring hold
 buffers after the last hold buffer of each input, near the ring registers
 at x = 60 to 75 µm, would keep them away from the lanes' tree. The insertion delay and skew of ``make targets`` were not run
 on trial 5's database.
+
+Trials 7 to 9: the ring hold buffers and the corner spacing
+------------------------------------------------------------
+
+From trial 7 on, each ring input's hold buffer goes in front of the last
+buffer of its chain, beside it (x = 81.7 to 83.9 µm, y = 94.2 to 97.5 µm),
+in place of after its input buffer. The chain runs from the input buffer
+through two hold buffers to the ring registers' logic, and the two ring
+nets routed again now join the second hold buffer, near the registers,
+and no longer start at the input buffers above clknet_leaf_54. The ring
+registers' hold then still has the HB2xp67 on every path from the port.
+The ECO still adds 11 cells and routes 24 nets, and no further base net
+runs over a new cell.
+
+Trial 7 gave every held M2 and M3 shape within 3 µm of a routed net's pins
+a cap at each end along its length, 13 nm long and 2 nm wider on each side,
+so that the router's own spacing check would keep a routed line end off a
+held corner (and 31 nm from a held line end on the same track). The
+markers fell from 226 to 27 after eight passes and the trial was stopped.
+The markers after the first pass lay around band_tracker's count flops
+(x = 54 to 57.5 µm, y = 76.5 to 77.6 µm), where the three QN nets are
+routed again through dense pins: a cap also bars a routed wire that merely
+passes a held line end on the neighbouring track, which the rules allow.
+Trial 8, with caps on M3 alone and 2 nm long, had 350, 49 and 83 markers
+after three passes and was stopped.
+
+Trial 9 caps only the two held line ends where trial 5's sign-off routing
+check found a routed corner too close (net3866 at x = 26.757, y = 76.199
+µm and net5866 at x = 57.501, y = 76.877 µm, each M3 shape within 50 nm of
+the point: 8 caps). The router ended with 0 markers, and sign-off on the
+finished database (sha256 bc9ff1c6a66c) with ``--only
+routing,drc,clocks,slack,frozen,electrical`` and ``-j 4`` passed all six
+checks::
+
+    PASS  frozen       6 of 6 items passed, 234 s
+    PASS  electrical   13 of 13 items passed, 476 s
+    PASS  slack        42 of 42 items passed, 478 s
+    PASS  routing      5 of 5 items passed, 946 s
+    PASS  clocks       16 of 16 items passed, 1065 s
+    PASS  drc          3 of 3 items passed, 1769 s
+
+The caps name places found by a sign-off run of an earlier trial, so they
+hold for this stage as committed. A change that moves the routed nets can
+bring corner-spacing violations elsewhere, which sign-off's routing and
+DRC checks would show.
+
+.. list-table:: Release 1.0 against trials 5 and 9 (sign-off, extracted)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (release-clean)
+     - Trial 5
+     - Trial 9
+   * - Setup at SS, func
+     - +64.748 ps
+     - +64.916 ps
+     - +64.916 ps
+   * - Hold at FF
+     - +6.336 ps
+     - +9.285 ps
+     - +9.285 ps
+   * - Clock-pin slew at TT (u_sad_search/pack[82])
+     - 57.207 ps
+     - 57.378 ps
+     - 57.2 ps
+   * - Skew at SS (sign-off's)
+     - 69.763 ps
+     - 69.763 ps
+     - 69.763 ps
+   * - Mean core_clk arrival at SS
+     - 305.676 ps
+     - 305.676 ps
+     - 305.676 ps
+   * - Cells added, nets routed again (frozen check)
+     - none
+     - 11, 24
+     - 11, 24
+   * - Router markers, sign-off routing, sign-off DRC
+     - 0, 0, 0
+     - 0, 2, 1
+     - 0, 0, 0
+
+With the ring hold buffers away from the lanes' leaf, the clock-pin slew
+is back at release 1.0's figure (sign-off prints 57.2 ps for trial 9 and
+57.207 ps for release 1.0, on the same pin), which supports the coupling
+explanation above. Setup and hold did not change from trial 5.
