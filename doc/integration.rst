@@ -21,8 +21,8 @@ release 1.0's final database. The ECO holds band_finder's table write while
 band_tracker's count of the previous write is pending, so that two table
 writes two cycles apart no longer count a frame with the next frame's flags
 (*Band detector interface*, Tracker). An integrator sees these
-changes, measured on the database of the committed ECO stage (trial 5 of
-runs/eco1-route.rst, which the clean run eco1-clean rebuilds):
+changes, measured on the database of the committed ECO stage (trial 9 of
+runs/eco1-route.rst, which the clean run eco1-clean2 rebuilds):
 
 .. list-table::
    :header-rows: 1
@@ -35,16 +35,17 @@ runs/eco1-route.rst, which the clean run eco1-clean rebuilds):
    * - Placement and clock tree
      - Unchanged. Eleven cells are added in filler sites under no M1 or M2
        wire: a NAND3 and an OR2 for the table-write hold, and an HB2xp67
-       hold buffer after the input buffer of each of the nine ring inputs.
+       hold buffer in front of the last buffer of each of the nine ring
+       inputs, beside it and near the ring registers.
        No cell is moved, resized or removed, and no clock net is routed
        again.
    * - Routing
      - The 24 nets whose pins changed (11 of them new) are routed again, and
-       every other net keeps its wires. Two corner-spacing violations on M3
-       remain between new and held wires (signoff/pending).
+       every other net keeps its wires. Sign-off's routing and DRC checks
+       are clean.
    * - Timing
      - Setup at SS +64.9 ps, hold at FF +9.3 ps (release 1.0: +64.7 and
-       +6.3 ps). The clock-pin slew at TT is 57.4 ps (57.2 ps), and the mean
+       +6.3 ps). The clock-pin slew at TT is 57.2 ps (57.207 ps), and the mean
        clock arrivals at the ports are unchanged.
    * - Netlist
      - 53,672 instances, eleven more than release 1.0.

@@ -23,7 +23,7 @@ ECO1_CONFIG := signoff/band_detector_eco1.toml
 ECO1_FINDINGS := eco1-ring-hold eco1-liberty-compare
 ECO1_SOURCES := $(shell cd $(ECO_ROOT) && git ls-files 2>/dev/null | grep -v '^eco/\|^runs/\|^doc/\|^\.ci/')
 
-.PHONY: eco1-src eco1-synth eco1-start eco1 eco1-final eco1-views eco1-moved eco1-bench eco1-scripts \
+.PHONY: eco1-src eco1-synth eco1-start eco1 eco1-final eco1-views eco1-moved eco1-bench eco1-scripts eco1-paths \
   eco1-power-doc
 
 # a stage reruns when the hash of its inputs changes, as in the flow
@@ -129,3 +129,11 @@ eco1-power-doc:
 	  $(MAKE) --no-print-directory -C $(ECO1_SRC) power-doc POWER_DB=build/flow/final/band_detector.odb \
 	  POWER_RUN="$(POWER_RUN)" POWER_SIGNOFF=$(ECO_ROOT)/build/signoff/eco1 \
 	  POWER_SIGNOFF_ODB=build/eco1/flow/final/band_detector.odb POWER_DOC=$(ECO_ROOT)/doc/power.rst
+
+# worst paths through the ECO's new cells, at SS and FF
+eco1-paths: eco1-views
+	for corner in ss ff; do \
+	  BUILD_DIR=$(ECO1_FLOW) CORNER=$$corner $(ECO1_BACKEND) $(ECO_SCRIPTS)/cell_paths.tcl \
+	    > $(ECO1_FLOW)/logs/cell_paths_$$corner.log 2>&1 || { tail -n 20 $(ECO1_FLOW)/logs/cell_paths_$$corner.log; exit 1; }; \
+	  grep "^$$corner " $(ECO1_FLOW)/logs/cell_paths_$$corner.log; \
+	done

@@ -23,17 +23,14 @@ of the nine ring inputs, placed in filler sites under no wire, with only the
 without the BUFx4 driver of the constraints, and the Liberty view no longer
 counts the output load twice.
 
-Release 1.1 is **not signed off**. Its sign-off (configuration
-`band_detector_eco1`) ends SIGNOFF OPEN, and `signoff run --release` ends
-SIGNOFF FAIL with 27 checks passed (runs/eco1-release-check.rst): the
-routing and DRC checks find
-two corner-spacing violations on M3 between wires that the ECO routed and
-wires of release 1.0 (2 in the routing check, 1 of them in the DRC's
-windows), which the router did not see, and they stand in
-`signoff/pending` with their cause. The bench, coverage, mutant,
-equivalence, RTL, timing, clock, frozen and goal checks pass. Release 1.1
-also keeps one listed miss of its own bench, `tracker_three_ends`, a second
-band_finder fault that release 1.0 has too (see Release 1.1).
+Release 1.1 is **not yet signed off**: its full sign-off comes from the
+clean run eco1-clean2 and the release run, which are recorded in runs/ when
+they end. The committed ECO stage (trial 9 of runs/eco1-route.rst) passed
+sign-off's routing, DRC, clocks, slack, frozen and electrical checks, where
+the first committed stage had two corner-spacing violations on M3 between
+wires that it routed and wires of release 1.0. Release 1.1 also keeps one
+listed miss of its own bench, `tracker_three_ends`, a second band_finder
+fault that release 1.0 has too (see Release 1.1).
 
 ## Targets and results
 
@@ -50,12 +47,12 @@ views are estimates.
 | Hold | no negative slack | met in both modes: +10.9 ps at SS, +9.9 at TT, +9.3 at FF | +10.9, +9.9, +6.3 ps |
 | Ring-input hold, ideal driver | (finding of release 1.0) | +29.9 ps at FF in func, +45.2 ps in shift (`make eco1-ring-hold`) | -0.2 ps |
 | Liberty against the block | (finding of release 1.0) | within 0.11 ps on clock-to-output and 2.3 ps on transition at SS and FF (`make eco1-liberty-compare`) | up to 31.25 ps over (m_mv, SS) |
-| Clock-pin slew | at most 60 ps at TT (sign-off's bar for ASAP7) | 57.4 ps, 0 of 7,867 flops over | 57.2 ps |
+| Clock-pin slew | at most 60 ps at TT (sign-off's bar for ASAP7) | 57.2 ps, 0 of 7,867 flops over | 57.207 ps |
 | Core clock insertion and skew | at most 350 ps and 80 ps | 339.6 ps and 72.4 ps at SS, 254.7 and 52.6 at TT, 218.6 and 56.0 at FF (`make targets`, no clock net changed) | same |
 | Cells | about 50,000 (estimate), ceiling 100,000 | 53,672 instances in the netlist view; sign-off counts 44,848 logic cells in the patched copy's synthesis | 53,661; 44,699 |
 | ECO size | goals from a trial of the stage | 11 cells added, none removed, resized or moved, 24 nets routed (frozen check) | |
 | Utilization, outline | 54% (52.4% to 54.7%), die at most 32,265 µm² | 52.96%, die 210.384 by 153.360 µm, unchanged (frozen check) | same |
-| Routing | clean, M1 to M7 for signals | router 0 markers; sign-off routing 2 and DRC 1 corner-spacing violations on M3 (listed) | clean |
+| Routing | clean, M1 to M7 for signals | clean: router 0 markers, sign-off routing and DRC 0 violations | clean |
 | Static IR drop | at most 3% per rail | 1.19% | 1.19% |
 | Idle and partial-load power | at most 15% and 60% of full load | 14.1% and 54.1% (221.3 and 849.5 µW of 1,570.5 µW, `doc/power.rst`) | same |
 | Scan, reset | 16 chains shift; no control output unknown after reset | 16 chains of 408 to 497 flops, every bit as expected; none unknown | same |
@@ -91,22 +88,20 @@ survivor 5), the ring-input hold with an ideal driver at FF, and the
 Liberty's output load (runs/eco1-findings.rst). The frozen check holds
 ports, pins, pin order, outline, placement and clock tree to release 1.0's.
 
-Open in release 1.1, each in `signoff/pending`:
+Open in release 1.1, in `signoff/pending`:
 
-- The two corner-spacing violations on M3 (runs/eco1-route.rst). The stage
-  routes only the changed nets while every other net is held as a special
-  net, and the router does not check corner spacing against special wires.
-  A trial with a wider spacing rule on the routed nets is the next step.
 - `tracker_three_ends`: band_finder keeps one waiting frame end, so a third
   frame end that comes before the table write overwrites the
   detector-off flags of the second, and a slot is not freed. It fails on
-  both releases' RTL and needs a further ECO.
-- The clock-pin slew rose by 0.17 ps to 57.4 ps, with no clock net routed
-  again. The ring nets routed to the new hold buffers run along the top of
-  the SAD lanes' clock leaf, which is the likely cause (runs/eco1-route.rst,
-  not yet tried). The other margins of release 1.0 (setup, hold, insertion
-  and skew) were kept or grew.
+  both releases' RTL and needs a further ECO. It is a listed miss of the
+  bench, not one of sign-off's twelve runs.
 
+The margins of release 1.0 were kept: the clock-pin slew is back at 57.2 ps
+since the ring hold buffers moved beside the last buffer of each ring input
+(trial 9 of runs/eco1-route.rst), and setup, hold, insertion and skew were
+kept or grew. The two corner-spacing violations of the first committed
+stage are gone: the stage caps the two held M3 line ends where they lay,
+and sign-off's routing and DRC checks are clean.
 
 Release 1.0 is still built by `make` exactly as before: `rtl/`, the flow's
 stages, `make eco`, `flow/views.tcl` and `signoff/band_detector.toml` are
