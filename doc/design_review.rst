@@ -211,7 +211,7 @@ status gives the result and the commit or run that produced it.
        The ring-input hold margin and the Liberty change are scripts in eco/.
      - release 1.0's final database keeps its checksum after make signoff
        builds both releases
-     - passes: after make signoff built both releases, release 1.0's final database still has sha256 f94662833c26 (run eco1-clean)
+     - passes: after make signoff built both releases, release 1.0's final database still has sha256 f94662833c26 (runs eco1-clean and eco1-clean2)
    * - E3
      - The router also moves neighbouring wires and clock trunks, so a
        nets-rerouted goal counted from the patch fails, and the thin clock
@@ -223,7 +223,7 @@ status gives the result and the commit or run that produced it.
        the stage.
      - eco1-moved, make targets and sign-off's clocks check on the ECO's
        database, the frozen check's figures
-     - open: no clock net and no base net but the 13 whose pins changed was routed again (runs/eco1-route.rst), but sign-off's routing check finds 2 corner-spacing violations on M3 against held wires
+     - passes: no clock net and no base net but the 13 whose pins changed was routed again, sign-off's routing and DRC checks are clean, and the clock-pin slew (57.2 ps), insertion and skew are release 1.0's (trial 9 of runs/eco1-route.rst, run eco1-clean2)
    * - E4
      - A patch copied from the resynthesised netlist sweeps dead base gates,
        and legalisation can move or resize base cells, while the frozen

@@ -50,7 +50,7 @@ runs/eco1-route.rst, which the clean run eco1-clean2 rebuilds):
    * - Netlist
      - 53,672 instances, eleven more than release 1.0.
    * - Ring inputs
-     - Hold at FF with an ideal driver is +29.9 ps in the functional mode
+     - Hold at FF with an ideal driver is +18.7 ps in the functional mode
        (ring_in_data[1]), against -0.2 ps in release 1.0, so the chip no
        longer depends on the BUFx4 driver of the constraints for it.
    * - Liberty
@@ -62,7 +62,7 @@ runs/eco1-route.rst, which the clean run eco1-clean2 rebuilds):
 The views of release 1.1 are written into ``build/eco1/flow/views`` by
 ``make eco1-views``. Its Liberty was compared with the block's own timing at
 SS and FF, at 10 fF on outputs and the same input transition
-(``make eco1-liberty-compare``, run eco1-clean): setup and hold agree
+(``make eco1-liberty-compare``, run eco1-clean2): setup and hold agree
 within 0.01 ps, clock-to-output within 0.11 ps and output transition within
 2.3 ps, where release 1.0's view read up to 31.25 ps late on m_mv at SS.
 The core_clk tree path in the Liberty (328.6 ps at SS) is the latest

@@ -1034,4 +1034,4 @@ band_finder then holds a table write until the count of the previous one
 is made, as *Band detector interface*, Tracker, requires. The layout change
 is made on release 1.0's final database by ``eco/eco1.tcl``, and the plan
 of the ECO, its sign-off configuration band_detector_eco1 and its margins
-are given in runs/eco1-clean.rst and the integration notes.
+are given in runs/eco1-clean2.rst and the integration notes.

@@ -1,6 +1,57 @@
 Release bars on release 1.1
 ===========================
 
+Release run of the committed stage
+----------------------------------
+
+``signoff run signoff/band_detector_eco1.toml --release -j 4 --out
+build/signoff/eco1_release`` was run once on the committed ECO stage, in
+the project's own folder at 6b96a09 (documents of 15bf7be came in while it
+ran), on release 1.1's final database with sha256 bc9ff1c6a66c, the same
+as trial 9 of runs/eco1-route.rst and as the clean run eco1-clean2's. That
+database was built in the folder by ``make eco1-final eco1-views
+eco1-synth`` from release 1.0's final database (f94662833c26). The run took
+from 17:05:48 to 18:06:20 UTC on 27 December, on 4 jobs while the clean run
+eco1-clean2 shared the machine. In release mode nothing may stand open, and
+signoff/pending no longer lists a row of band_detector_eco1. The record
+check compared the run's figures with runs/signoff.csv as it stood in the
+folder, whose band_detector_eco1 rows were still those of eco1-clean::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       6 of 6 items passed, 374 s
+    PASS  equiv        6 of 6 items passed, 508 s
+    PASS  routing      5 of 5 items passed, 1373 s
+    PASS  slack        42 of 42 items passed, 1391 s
+    PASS  bench        16 of 16 items passed, 1688 s
+    PASS  clocks       16 of 16 items passed, 1928 s
+    PASS  drc          3 of 3 items passed, 3106 s
+    PASS  mutants      2 of 2 items passed, 3622 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS band_detector_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Checks
+   * - Passed (30)
+     - lock, size, structure, design, placement, crossings, frozen, equiv,
+       lvs, grid, routing, rtl, electrical, parasitics, corners, slack,
+       bench, macros, coverage, exceptions, constrained, clocks, sdc, power,
+       ir, gatesim, drc, mutants (26 of 30, 18 of 20 in control), goals
+       (die area and the ECO's size: 11 cells added, none removed, resized
+       or moved, 24 nets routed), record
+   * - Not applicable
+     - antenna (the kit has no antenna rules), rebuilt, levels, faults
+
+Release 1.1 meets the release bars. Its figures: setup at SS +64.916 ps,
+hold +10.912 ps at SS, +9.880 at TT and +9.285 at FF, clock-pin slew 57.2 ps
+at TT, sign-off's skew 69.763 ps, 0 router and 0 DRC violations.
+
+Earlier release run (first committed stage)
+--------------------------------------------
+
 ``signoff run signoff/band_detector_eco1.toml --release -j 8`` was run once,
 in the folder of the clean run eco1-clean after it ended, on release 1.1's
 final database (sha256 f91bdf66ac39). It started at checkout 6233115, and

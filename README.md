@@ -8,7 +8,7 @@ flat ASAP7 block with eight SRAM macros, timed for 1.0 GHz at the slow corner,
 with a register ring on its own 100 MHz clock. The block is flat, so the
 sign-off command's own timing is the flat timing.
 
-![Release 1.1, placement density](runs/eco1-clean.png)
+![Release 1.1, placement density](runs/eco1-clean2.png)
 
 This is **release 1.1**: release 1.0's layout with one functional ECO. In
 release 1.0, two table writes two cycles apart made band_tracker count a
@@ -23,29 +23,32 @@ of the nine ring inputs, placed in filler sites under no wire, with only the
 without the BUFx4 driver of the constraints, and the Liberty view no longer
 counts the output load twice.
 
-Release 1.1 is **not yet signed off**: its full sign-off comes from the
-clean run eco1-clean2 and the release run, which are recorded in runs/ when
-they end. The committed ECO stage (trial 9 of runs/eco1-route.rst) passed
-sign-off's routing, DRC, clocks, slack, frozen and electrical checks, where
-the first committed stage had two corner-spacing violations on M3 between
-wires that it routed and wires of release 1.0. Release 1.1 also keeps one
-listed miss of its own bench, `tracker_three_ends`, a second band_finder
-fault that release 1.0 has too (see Release 1.1).
+Release 1.1 is **signed off**: `signoff run --release` on its
+configuration `band_detector_eco1` ends SIGNOFF PASS with 30 checks passed
+and none open (runs/eco1-release-check.rst), on the final database with
+sha256 bc9ff1c6a66c, which the clean run eco1-clean2 rebuilt from an empty
+build folder. The first committed ECO stage had two corner-spacing
+violations on M3 between wires that it routed and wires of release 1.0;
+the committed stage (trial 9 of runs/eco1-route.rst) has none. Release 1.1
+keeps one listed miss of its own bench, `tracker_three_ends`, a second
+band_finder fault that release 1.0 has too and that is not one of
+sign-off's twelve runs (see Release 1.1).
 
 ## Targets and results
 
-Release 1.1's figures come from the clean run eco1-clean
-(runs/eco1-clean.rst), `make signoff` from an empty build folder in three
-parts, which rebuilt release 1.0 with its checksum and built release 1.1's
-database with the same sha256 as the trial of the committed stage. Release 1.0's figures
-are those of run release-clean. Figures that rest on the typical-only SRAM
-views are estimates.
+Release 1.1's figures come from the clean run eco1-clean2
+(runs/eco1-clean2.rst): one `make signoff` from a clean clone of 6b96a09
+with an empty build folder, which rebuilt release 1.0 with its checksum
+(f94662833c26) and built release 1.1's final database with sha256
+bc9ff1c6a66c, the same as trial 9 of the committed stage. Release 1.0's
+figures are those of run release-clean, which eco1-clean2 reproduced.
+Figures that rest on the typical-only SRAM views are estimates.
 
 | Target | Specification | Release 1.1 | Release 1.0 |
 |---|---|---|---|
 | core_clk setup | 1.0 GHz at SS, 0.63 V, 100 C | met in func and shift at SS, TT and FF: +64.9 ps at SS (func) | +64.7 ps |
 | Hold | no negative slack | met in both modes: +10.9 ps at SS, +9.9 at TT, +9.3 at FF | +10.9, +9.9, +6.3 ps |
-| Ring-input hold, ideal driver | (finding of release 1.0) | +29.9 ps at FF in func, +45.2 ps in shift (`make eco1-ring-hold`) | -0.2 ps |
+| Ring-input hold, ideal driver | (finding of release 1.0) | +18.7 ps at FF in func, +32.5 ps in shift (`make eco1-ring-hold`) | -0.2 ps |
 | Liberty against the block | (finding of release 1.0) | within 0.11 ps on clock-to-output and 2.3 ps on transition at SS and FF (`make eco1-liberty-compare`) | up to 31.25 ps over (m_mv, SS) |
 | Clock-pin slew | at most 60 ps at TT (sign-off's bar for ASAP7) | 57.2 ps, 0 of 7,867 flops over | 57.207 ps |
 | Core clock insertion and skew | at most 350 ps and 80 ps | 339.6 ps and 72.4 ps at SS, 254.7 and 52.6 at TT, 218.6 and 56.0 at FF (`make targets`, no clock net changed) | same |
@@ -168,3 +171,5 @@ a dry run of 35b1958 (a clean clone with an empty HOME), before release
 1.1 added its own lock, design and bench checks, against its 20-minute aim.
 A dry run of 55419ca, with those checks, passed in 41 minutes 44 s at a
 lowered priority while the clean run and an ECO trial shared the machine.
+A dry run of 6b96a09 passed in 17 minutes 34 s while the clean run
+eco1-clean2 shared the machine.
