@@ -63,7 +63,7 @@ The views of release 1.1 are written into ``build/eco1/flow/views`` by
 ``make eco1-views``. Its Liberty was compared with the block's own timing at
 SS and FF, at 10 fF on outputs and the same input transition
 (``make eco1-liberty-compare``, run eco1-clean2): setup and hold agree
-within 0.01 ps, clock-to-output within 0.11 ps and output transition within
+within 0.01 ps, clock-to-output within 0.13 ps and output transition within
 2.3 ps, where release 1.0's view read up to 31.25 ps late on m_mv at SS.
 The core_clk tree path in the Liberty (328.6 ps at SS) is the latest
 register clock pin from an ideal clock edge. ``make targets`` gives 339.6 ps

@@ -34,3 +34,4 @@ eco1-route,"copy of release 1.0's final database; ECO stage of 9894931 (held net
 eco1-route,"same start; ECO stage of 3a11b44 (held wires with their patches, cells under no wire), sign-off with --only (trial 5)",ECO and sign-off,0.0649,0.000,0.0093 (FF),,2 (sign-off routing); 1 (sign-off drc),
 eco1-route,"same start; ECO stage of 6b96a09 (ring hold buffers beside the last buffer, caps on two held M3 line ends), sign-off with --only (trial 9)",ECO and sign-off,0.0649,0.000,0.0093 (FF),,0 (sign-off routing); 0 (sign-off drc),
 eco1-release-check,"project folder at 6b96a09; release 1.1 final database bc9ff1c6a66c; signoff run --release",release sign-off,0.0649,0.000,0.0093 (FF),,0 (sign-off routing); 0 (sign-off drc),
+eco1-clean2,"clean clone of 6b96a09, empty build folder; make signoff building both releases",ECO and sign-off,0.0649,0.000,0.0093 (FF),0 (route),0 (sign-off drc),

@@ -34,4 +34,4 @@ band_detector_eco1,power_mw,25.7898
 band_detector_eco1,setup_slack_ns,0.064916
 band_detector_eco1,synth_cells,47570
 band_detector_eco1,timed_endpoints,33657
-band_detector_eco1,wire_length_um,315058
+band_detector_eco1,wire_length_um,315059

@@ -49,7 +49,7 @@ Figures that rest on the typical-only SRAM views are estimates.
 | core_clk setup | 1.0 GHz at SS, 0.63 V, 100 C | met in func and shift at SS, TT and FF: +64.9 ps at SS (func) | +64.7 ps |
 | Hold | no negative slack | met in both modes: +10.9 ps at SS, +9.9 at TT, +9.3 at FF | +10.9, +9.9, +6.3 ps |
 | Ring-input hold, ideal driver | (finding of release 1.0) | +18.7 ps at FF in func, +32.5 ps in shift (`make eco1-ring-hold`) | -0.2 ps |
-| Liberty against the block | (finding of release 1.0) | within 0.11 ps on clock-to-output and 2.3 ps on transition at SS and FF (`make eco1-liberty-compare`) | up to 31.25 ps over (m_mv, SS) |
+| Liberty against the block | (finding of release 1.0) | within 0.13 ps on clock-to-output and 2.3 ps on transition at SS and FF (`make eco1-liberty-compare`) | up to 31.25 ps over (m_mv, SS) |
 | Clock-pin slew | at most 60 ps at TT (sign-off's bar for ASAP7) | 57.2 ps, 0 of 7,867 flops over | 57.207 ps |
 | Core clock insertion and skew | at most 350 ps and 80 ps | 339.6 ps and 72.4 ps at SS, 254.7 and 52.6 at TT, 218.6 and 56.0 at FF (`make targets`, no clock net changed) | same |
 | Cells | about 50,000 (estimate), ceiling 100,000 | 53,672 instances in the netlist view; sign-off counts 44,848 logic cells in the patched copy's synthesis | 53,661; 44,699 |
@@ -80,7 +80,7 @@ under `build/eco1`:
 | What the ECO changed | `build/eco1/flow/reports/eco1.rpt`, `moved.rpt` | `make eco1-final`, `make eco1-moved` |
 | Ring-input hold and Liberty checks | `build/eco1/ring_hold`, `build/eco1/liberty_compare` | `make eco1-ring-hold`, `make eco1-liberty-compare` |
 | Sign-off | `build/signoff/eco1` | `make signoff` (configuration `signoff/band_detector_eco1.toml`) |
-| Power report | `doc/power.rst` | `make -C build/eco1/src power POWER_DB=build/flow/final/band_detector.odb`, then `make power-doc` on its results |
+| Power report | `doc/power.rst` | `make -C build/eco1/src power POWER_DB=build/flow/final/band_detector.odb`, then `make eco1-power-doc POWER_RUN=NAME` on its results |
 | Integration notes | `doc/integration.rst`, section Release 1.1 | written from the final database |
 
 Closed in release 1.1: the two-write fault (bench cases at every gap that
@@ -88,8 +88,11 @@ the stream allows, with and without a search running, with an early tuser
 and a length change, 13 runs soaked from 400 seeds, runs/eco1-bench.rst),
 the mutant draw on the patched RTL (26 of 30, with a scene that catches
 survivor 5), the ring-input hold with an ideal driver at FF, and the
-Liberty's output load (runs/eco1-findings.rst). The frozen check holds
-ports, pins, pin order, outline, placement and clock tree to release 1.0's.
+Liberty's output load (runs/eco1-findings.rst), and the ECO's routing,
+whose sign-off routing and DRC checks are clean (runs/eco1-route.rst). The
+frozen check holds ports, pins, pin order, outline, placement and clock
+tree to release 1.0's. Sign-off of band_detector_eco1 ends SIGNOFF PASS in
+the clean run eco1-clean2 (28 checks passed) and in release mode (30).
 
 Open in release 1.1, in `signoff/pending`:
 
@@ -158,6 +161,7 @@ and which the project needs.
 | `make eco1-src`, `make eco1-synth` | the patched copy of the sources in `build/eco1/src`, and its synthesis with release 1.0's settings |
 | `make eco1-final eco1-views` | release 1.1's ECO stage on a copy of release 1.0's final database, fill and GDS, and its views |
 | `make eco1-moved`, `make eco1-ring-hold`, `make eco1-liberty-compare` | what the ECO changed against the start's DEF, the ring-input hold with an ideal driver, and the Liberty against the block's own timing (each has a `-fails` target, the last two) |
+| `make eco1-paths` | the worst setup and hold path through each of the ECO's new cells, at SS and FF |
 | `make eco1-bench` | lock, design and bench of band_detector_eco1 under `signoff`, part of `make test` |
 | `make mutant-traces` | the mutant survivors built by hand, with their port values compared with the design's at every clock edge of the twelve runs |
 
