@@ -124,11 +124,13 @@ Worst paths near the ECO's cells
 
 The new table-write hold path runs from the tracker's count flops through
 eco1_count_gate and eco1_hold_gate into band_finder's state logic. In the
-ECO stage's own timing (SS, func, extracted, reports/eco1_paths.rpt) the
-worst setup path through eco1_count_gate runs from
+ECO stage's own timing (func, extracted, reports/eco1_paths.rpt) the
+worst hold path at FF through eco1_count_gate runs from
 u_band_tracker/update_pending to u_band_finder/state[2] with 76.1 ps of
-slack, and the worst through eco1_hold_gate from the search's busy flag
-to the clock gate u_band_finder/_4513_ with 245.4 ps. The ring
+slack, and the worst setup path at SS through eco1_hold_gate from the
+search's busy flag to the clock gate u_band_finder/_4513_ with 245.4 ps.
+(This paragraph first called the 76.1 ps a setup slack at SS; the
+report's second path is the hold path at FF.) The ring
 inputs' worst hold at FF is +29.9 ps with an ideal driver at
 ring_in_data[1], through eco1_ring_data1. The worst setup of the design is
 still at m_mv_tdata[3] (+64.9 ps), away from every new cell.
