@@ -10,6 +10,7 @@ CONFIG := signoff/band_detector.toml
 -include scripts/targets/targets.mk
 -include scripts/mutants/mutants.mk
 -include eco/eco.mk
+-include eco/eco2.mk
 
 .PHONY: test test-parts lock bench-signoff early signoff signoff-scripts
 
