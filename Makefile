@@ -12,7 +12,7 @@ CONFIG := signoff/band_detector.toml
 -include eco/eco.mk
 -include eco/eco2.mk
 
-.PHONY: test test-parts lock bench-signoff early signoff signoff-scripts
+.PHONY: test test-parts lock bench-signoff early eco1-design signoff signoff-scripts signoff-released signoff-released-eco1
 
 # landing checks
 # The sign-off checks of the sources and the flow through placement share no
@@ -21,7 +21,13 @@ CONFIG := signoff/band_detector.toml
 test:
 	$(MAKE) --no-print-directory -j2 --output-sync=target test-parts
 
-test-parts: lock bench-signoff check-floorplan early eco1-bench
+test-parts: lock bench-signoff check-floorplan early eco1-design eco2-bench
+
+# Release 1.1's copy gets its lock and design checks only, because release
+# 1.2's bench applies release 1.1's patches first. Release 1.1's bench runs
+# in its sign-off under make signoff.
+eco1-design: eco1-src
+	signoff run $(ECO1_CONFIG) --only lock,design --out build/signoff/eco1_design
 
 lock:
 	signoff lock
@@ -36,28 +42,54 @@ early: $(PLACE_DB)
 
 # sign-off
 # Release 1.0's layout is rebuilt to GDS with its ECO round and hand-off
-# views. Release 1.1's functional ECO is then built on a copy of its final
-# database (eco/eco.mk) while release 1.0's sign-off runs. The command runs
-# in full on each and records its figures, and the project's own scripts run
-# on both final databases beside it. Each script runs even when one before
-# it fails, and the target fails if any did. The two sign-off runs take
-# turns, because each renews its rows of runs/signoff.csv.
+# views. Each functional ECO is then built on a copy of the release before
+# it (eco/eco.mk, eco/eco2.mk) while that release's sign-off runs. The
+# command runs in full on each and records its figures, and the project's
+# own scripts run on every final database beside it. Each script runs even
+# when one before it fails, and the target fails if any did. The sign-off
+# runs take turns, because each renews its rows of runs/signoff.csv.
+# Releases 1.0 and 1.1 are released, so their final databases must come out
+# with the released checksums.
 FINAL_DB := build/flow/final/band_detector.odb
+RELEASE1_SHA := f94662833c26
+RELEASE11_SHA := bc9ff1c6a66c
+
+define released
+	@sum=$$(sha256sum $(1) | cut -c1-12); \
+	if [ "$$sum" = "$(2)" ]; then echo "$(1): $$sum, as released"; \
+	else echo "$(1): $$sum, released as $(2)"; exit 1; fi
+endef
 
 signoff: eco views
 	@mkdir -p build/signoff
 	status=0; \
+	$(MAKE) --no-print-directory signoff-released > build/signoff/released.log 2>&1 || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts > build/signoff/scripts.log 2>&1 & scripts=$$!; \
 	$(MAKE) --no-print-directory eco1-final eco1-views eco1-synth > build/signoff/eco1_build.log 2>&1 & eco1_build=$$!; \
 	signoff run $(CONFIG) -j 8 --record --out build/signoff/full || status=1; \
 	wait $$eco1_build || { status=1; tail -n 30 build/signoff/eco1_build.log; }; \
+	$(MAKE) --no-print-directory signoff-released-eco1 >> build/signoff/released.log 2>&1 || status=1; \
 	$(MAKE) --no-print-directory eco1-scripts > build/signoff/eco1_scripts.log 2>&1 & eco1_scripts=$$!; \
+	$(MAKE) --no-print-directory eco2-final eco2-views eco2-synth > build/signoff/eco2_build.log 2>&1 & eco2_build=$$!; \
 	signoff run $(ECO1_CONFIG) -j 8 --record --out build/signoff/eco1 || status=1; \
+	wait $$eco2_build || { status=1; tail -n 30 build/signoff/eco2_build.log; }; \
+	$(MAKE) --no-print-directory eco2-scripts > build/signoff/eco2_scripts.log 2>&1 & eco2_scripts=$$!; \
+	signoff run $(ECO2_CONFIG) -j 8 --record --out build/signoff/eco2 || status=1; \
 	wait $$scripts || status=1; \
 	wait $$eco1_scripts || status=1; \
-	cat build/signoff/scripts.log build/signoff/eco1_scripts.log; \
-	sha256sum $(FINAL_DB) $(ECO1_START) $(ECO1_FINAL); \
+	wait $$eco2_scripts || status=1; \
+	cat build/signoff/scripts.log build/signoff/eco1_scripts.log build/signoff/eco2_scripts.log; \
+	$(MAKE) --no-print-directory signoff-released signoff-released-eco1 >> build/signoff/released.log 2>&1 || status=1; \
+	cat build/signoff/released.log; \
+	sha256sum $(FINAL_DB) $(ECO1_START) $(ECO1_FINAL) $(ECO2_START) $(ECO2_FINAL); \
 	exit $$status
+
+# the released checksums of releases 1.0 and 1.1
+signoff-released:
+	$(call released,$(FINAL_DB),$(RELEASE1_SHA))
+
+signoff-released-eco1:
+	$(call released,$(ECO1_FINAL),$(RELEASE11_SHA))
 
 signoff-scripts:
 	status=0; \

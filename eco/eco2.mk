@@ -24,7 +24,7 @@ ECO2_CONFIG := signoff/band_detector_eco2.toml
 ECO2_SOURCES := $(shell cd $(ECO2_ROOT) && git ls-files 2>/dev/null | grep -v '^eco/\|^runs/\|^doc/\|^\.ci/')
 
 .PHONY: eco2-src eco2-synth eco2-start eco2 eco2-final eco2-views eco2-moved eco2-bench eco2-scripts \
-  eco2-paths eco2-power-doc
+  eco2-paths eco2-power-doc eco2-route-check-fails
 
 define eco2_stamp
 $(ECO2_STAMPS)/$(1).hash: $(2) FORCE
@@ -56,3 +56,96 @@ $(ECO2_NETLIST): $(ECO2_DESIGN)
 # sign-off's function checks on the copy, for the landing checks
 eco2-bench: eco2-src
 	signoff run $(ECO2_CONFIG) --only lock,design,bench --out build/signoff/eco2_bench
+
+# the start: a copy of release 1.1's final database
+eco2-start: $(ECO2_START)
+
+$(ECO2_START): $(ECO1_DB)
+	mkdir -p $(@D)
+	cp $(ECO1_FLOW)/final/band_detector.def $(@D)/band_detector.def
+	cp $(ECO1_FINAL) $@.new
+	mv $@.new $@
+	sha256sum $(ECO1_FINAL) $@
+
+# the ECO stage: the change by instance and net names, placed in free sites
+# and routed, then filled and streamed by the flow's finish script
+$(eval $(call eco2_stamp,eco,$(ECO2_START) $(ECO2_SCRIPTS)/eco2.tcl $(ECO2_SCRIPTS)/route_check.tcl \
+  $(FLOW_DIR)/finish.tcl $(SDC_FILES)))
+
+eco2: $(ECO2_DB)
+eco2-final: $(ECO2_DB)
+
+$(ECO2_DB): $(ECO2_STAMPS)/eco.hash
+	@mkdir -p $(ECO2_FLOW)/logs $(ECO2_FLOW)/reports $(ECO2_FLOW)/eco
+	BUILD_DIR=$(ECO2_FLOW) ECO_START=$(ECO2_START) $(BACKEND_OPENROAD) $(ECO2_SCRIPTS)/eco2.tcl 2>&1 \
+	  | tee $(ECO2_FLOW)/logs/eco2.log; test $${PIPESTATUS[0]} -eq 0
+	BUILD_DIR=$(ECO2_FLOW) FINISH_INPUT=$(ECO2_ROUTED) FINISH_OUTPUT=$@ $(BACKEND_OPENROAD) \
+	  $(FLOW_DIR)/finish.tcl 2>&1 | tee $(ECO2_FLOW)/logs/eco2_finish.log; test $${PIPESTATUS[0]} -eq 0
+
+# hand-off views of release 1.2, each corner and mode in a run of its own,
+# with release 1.1's Liberty, timed without the constraints' driver and load
+$(eval $(call eco2_stamp,views,$(ECO2_DB) $(FLOW_DIR)/views.tcl $(ECO2_SCRIPTS)/liberty.tcl $(SDC_FILES)))
+
+eco2-views: $(ECO2_VIEWS)
+
+$(ECO2_VIEWS) &: $(ECO2_STAMPS)/views.hash
+	@mkdir -p $(ECO2_FLOW)/logs
+	for view in ss ff func shift; do \
+	  BUILD_DIR=$(ECO2_FLOW) VIEW=$$view $(BACKEND_OPENROAD) $(FLOW_DIR)/views.tcl \
+	    > $(ECO2_FLOW)/logs/views_$$view.log 2>&1 || { tail -n 20 $(ECO2_FLOW)/logs/views_$$view.log; exit 1; }; \
+	done
+	for view in ss ff; do \
+	  BUILD_DIR=$(ECO2_FLOW) VIEW=$$view $(BACKEND_OPENROAD) $(ECO2_SCRIPTS)/liberty.tcl \
+	    > $(ECO2_FLOW)/logs/liberty_$$view.log 2>&1 || { tail -n 20 $(ECO2_FLOW)/logs/liberty_$$view.log; exit 1; }; \
+	done
+
+# what the ECO changed, measured between the start's DEF and the final one
+eco2-moved: $(ECO2_DB)
+	python3 $(ECO2_SCRIPTS)/moved.py $(ECO2_DIR)/start/band_detector.def $(ECO2_FLOW)/final/band_detector.def \
+	  $(ECO2_FLOW)/reports/moved.rpt
+
+# ring-input hold with an ideal driver and the Liberty against the block's
+# own timing, as for release 1.1
+eco2-ring-hold:
+	$(call ring_hold_runs,$(ECO2_FINAL),$(ECO2_DIR)/ring_hold)
+	$(call findings_verdict,$(ECO2_DIR)/ring_hold,ring_hold_func ring_hold_shift)
+
+eco2-liberty-compare:
+	$(call liberty_compare_runs,$(ECO2_FLOW)/views,$(ECO2_FINAL),$(ECO2_DIR)/liberty_compare)
+	$(call findings_verdict,$(ECO2_DIR)/liberty_compare,liberty_compare_ss liberty_compare_ff)
+
+# the project's scripts on the ECO's final database, each run whatever the
+# others' verdicts
+eco2-scripts: eco2-final eco2-views eco2-synth
+	status=0; \
+	$(MAKE) --no-print-directory -C $(ECO2_SRC) signoff-scripts BUILD_DIR=$(ECO2_FLOW) || status=1; \
+	for target in eco2-moved eco2-ring-hold eco2-liberty-compare eco2-paths; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
+
+# worst paths through the ECO's new cell, at SS and FF
+eco2-paths: eco2-views
+	for corner in ss ff; do \
+	  BUILD_DIR=$(ECO2_FLOW) CORNER=$$corner ECO_PREFIX=eco2 ECO_CELL_COUNT=1 $(BACKEND_OPENROAD) \
+	    $(ECO2_SCRIPTS)/cell_paths.tcl > $(ECO2_FLOW)/logs/cell_paths_$$corner.log 2>&1 \
+	    || { tail -n 20 $(ECO2_FLOW)/logs/cell_paths_$$corner.log; exit 1; }; \
+	  grep "^$$corner " $(ECO2_FLOW)/logs/cell_paths_$$corner.log; \
+	done
+
+# doc/power.rst from release 1.2's power run and sign-off, for example
+# make eco2-power-doc POWER_RUN=eco2-clean
+eco2-power-doc:
+	@test -n "$(POWER_RUN)" || { echo "eco2-power-doc: POWER_RUN must name the run, as in runs/"; exit 1; }
+	POWER_RECORD=$(ECO2_ROOT)/runs/signoff.csv POWER_LIMITS_FILE=$(ECO2_ROOT)/signoff/band_detector_eco2.limits.toml \
+	  $(MAKE) --no-print-directory -C $(ECO2_SRC) power-doc POWER_DB=build/flow/final/band_detector.odb \
+	  POWER_RUN="$(POWER_RUN)" POWER_SIGNOFF=$(ECO2_ROOT)/build/signoff/eco2 \
+	  POWER_SIGNOFF_ODB=build/eco2/flow/final/band_detector.odb POWER_DOC=$(ECO2_ROOT)/doc/power.rst
+
+# the stage's routing check must find a wire placed too close to the new net
+eco2-route-check-fails:
+	@mkdir -p $(ECO2_DIR)/route_check
+	PROBE_DB=$(ECO2_ROUTED) PROBE_DIR=$(ECO2_DIR)/route_check $(BACKEND_OPENROAD) \
+	  $(ECO2_SCRIPTS)/route_check_probe.tcl > $(ECO2_DIR)/route_check/probe.log 2>&1 \
+	  || { tail -n 5 $(ECO2_DIR)/route_check/probe.log; exit 1; }
+	grep '^marker\|markers before' $(ECO2_DIR)/route_check/probe.log
