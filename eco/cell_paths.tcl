@@ -18,11 +18,12 @@ read_spef $build/views/band_detector_$corner.spef
 set ::clock_tree_built 1
 source [file dirname [info script]]/../constraints/func.sdc
 
+set prefix $::env(ECO_PREFIX)
 set cells [lsort [lmap inst [[ord::get_db_block] getInsts] {
-  expr {[string match eco1_* [$inst getName]] ? [$inst getName] : [continue]}
+  expr {[string match ${prefix}_* [$inst getName]] ? [$inst getName] : [continue]}
 }]]
-if {[llength $cells] != 11} {
-  error "[llength $cells] cells named eco1_*, 11 expected"
+if {[llength $cells] != $::env(ECO_CELL_COUNT)} {
+  error "[llength $cells] cells named ${prefix}_*, $::env(ECO_CELL_COUNT) expected"
 }
 foreach cell $cells {
   foreach side {max min} {

@@ -110,10 +110,10 @@ eco1-bench: eco1-src
 	signoff run $(ECO1_CONFIG) --only lock,design,bench --out build/signoff/eco1_bench
 
 # the project's scripts on the ECO's final database, each run whatever the
-# others' verdicts
+# others' verdicts, with the project's commit for the power report
 eco1-scripts: eco1-final eco1-views eco1-synth
 	status=0; \
-	$(MAKE) --no-print-directory -C $(ECO1_SRC) signoff-scripts BUILD_DIR=$(ECO1_FLOW) || status=1; \
+	$(MAKE) --no-print-directory -C $(ECO1_SRC) signoff-scripts BUILD_DIR=$(ECO1_FLOW) $(POWER_CHECKOUT) || status=1; \
 	for target in eco1-moved $(ECO1_FINDINGS); do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
@@ -133,7 +133,7 @@ eco1-power-doc:
 # worst paths through the ECO's new cells, at SS and FF
 eco1-paths: eco1-views
 	for corner in ss ff; do \
-	  BUILD_DIR=$(ECO1_FLOW) CORNER=$$corner $(ECO1_BACKEND) $(ECO_SCRIPTS)/cell_paths.tcl \
+	  BUILD_DIR=$(ECO1_FLOW) CORNER=$$corner ECO_PREFIX=eco1 ECO_CELL_COUNT=11 $(ECO1_BACKEND) $(ECO_SCRIPTS)/cell_paths.tcl \
 	    > $(ECO1_FLOW)/logs/cell_paths_$$corner.log 2>&1 || { tail -n 20 $(ECO1_FLOW)/logs/cell_paths_$$corner.log; exit 1; }; \
 	  grep "^$$corner " $(ECO1_FLOW)/logs/cell_paths_$$corner.log; \
 	done

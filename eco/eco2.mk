@@ -118,7 +118,7 @@ eco2-liberty-compare:
 # others' verdicts
 eco2-scripts: eco2-final eco2-views eco2-synth
 	status=0; \
-	$(MAKE) --no-print-directory -C $(ECO2_SRC) signoff-scripts BUILD_DIR=$(ECO2_FLOW) || status=1; \
+	$(MAKE) --no-print-directory -C $(ECO2_SRC) signoff-scripts BUILD_DIR=$(ECO2_FLOW) $(POWER_CHECKOUT) || status=1; \
 	for target in eco2-moved eco2-ring-hold eco2-liberty-compare eco2-paths; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \

@@ -37,7 +37,7 @@ POWER_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps \
   -Wno-MULTITOP -Wno-SPECIFYIGN --x-initial unique --x-assign unique \
   --trace-saif --trace-underscore -j 3 --prefix Vpower --Mdir $(POWER_DIR)/obj
 
-.PHONY: power power-windows power-fails power-gate-fails power-compare
+.PHONY: power power-windows power-fails power-commit-fails power-gate-fails power-compare
 
 power: $(POWER_SIM)
 	$(MAKE) --no-print-directory -f $(POWER_MK) -j 3 power-windows
@@ -48,6 +48,14 @@ power: $(POWER_SIM)
 	  cp -f $(POWER_DIR)/power.rpt $(POWER_REPORT) 2>/dev/null; tail -n 60 $(POWER_DIR)/power.log; exit $$status
 
 power-windows: $(addprefix $(POWER_DIR)/,$(addsuffix .saif,$(POWER_WINDOWS)))
+
+# The report names the project's commit. A copy of the sources outside the
+# checkout (eco/eco.mk) can't find it with git, so its make is given these
+# two values on its command line. A value that git can't give is left empty,
+# and power.tcl stops on it.
+POWER_CHECKOUT = POWER_COMMIT=$(shell cd $(POWER_ROOT) && git rev-parse --short HEAD) \
+  POWER_CHANGED=$(shell cd $(POWER_ROOT) && status=$$(git status --porcelain -- rtl tb design.json) \
+  && if test -n "$$status"; then echo yes; else echo no; fi)
 
 # The netlist or database is copied, so that a new synthesis or layout during
 # the runs is not mixed with the one that was simulated. A copy of the same
@@ -108,6 +116,27 @@ power-fails: $(POWER_SIM) power-windows
 	  $(POWER_TOOL) $(POWER_SCRIPTS)power.tcl > $(POWER_DIR)/fails/limits.out 2>&1
 	grep -q '^Idle ratio: FAIL, partial-load ratio: FAIL' $(POWER_DIR)/fails/limits.out
 	@echo "power-fails: a short idle stretch, an empty SAIF and limits below the ratios were each rejected"
+
+# The script must stop before its analysis, and write no report, when the
+# commit is empty, when the flag of uncommitted changes is missing and when
+# it runs outside a checkout without either.
+POWER_COMMIT_FAILS := $(POWER_DIR)/commit-fails
+POWER_COMMIT_RUN = POWER_DIR=$(POWER_COMMIT_FAILS) POWER_STAGE=$(POWER_STAGE) POWER_SOURCE=$(POWER_NETLIST) \
+  POWER_REPORT=$(POWER_COMMIT_FAILS)/power.rpt $(POWER_TOOL) $(POWER_SCRIPTS)power.tcl
+
+power-commit-fails:
+	rm -rf $(POWER_COMMIT_FAILS)
+	mkdir -p $(POWER_COMMIT_FAILS)
+	cd $(POWER_ROOT) && ! env POWER_COMMIT= POWER_CHANGED=no $(POWER_COMMIT_RUN) > $(POWER_COMMIT_FAILS)/empty.out 2>&1
+	cd $(POWER_ROOT) && ! env -u POWER_CHANGED POWER_COMMIT=0123abc $(POWER_COMMIT_RUN) > $(POWER_COMMIT_FAILS)/no-flag.out 2>&1
+	cd $(POWER_ROOT) && ! env -u POWER_COMMIT -u POWER_CHANGED GIT_DIR=$(POWER_COMMIT_FAILS)/no-git \
+	  $(POWER_COMMIT_RUN) > $(POWER_COMMIT_FAILS)/no-git.out 2>&1
+	grep -h '^POWER FAIL' $(POWER_COMMIT_FAILS)/*.out
+	grep -q '^POWER FAIL no commit: POWER_COMMIT is set but empty' $(POWER_COMMIT_FAILS)/empty.out
+	grep -q "^POWER FAIL POWER_CHANGED is '', not yes or no" $(POWER_COMMIT_FAILS)/no-flag.out
+	grep -q '^POWER FAIL no commit: POWER_COMMIT is not set and git gives none' $(POWER_COMMIT_FAILS)/no-git.out
+	test ! -e $(POWER_COMMIT_FAILS)/power.rpt
+	@echo "power-commit-fails: an empty commit, a missing flag and a run outside a checkout were each rejected"
 
 # The idle ratio must fail on a copy of the database in which a root clock
 # gate is held open by a tie cell. The copy goes through the whole run, from

@@ -29,6 +29,29 @@ proc read_text {path} {
   return $text
 }
 
+# project commit
+# A copy of the sources outside the checkout (eco/eco.mk) can't ask git, so
+# its make is given the project's commit in POWER_COMMIT and POWER_CHANGED.
+# Both are read before the analysis, so that a run without them stops at once.
+if {[info exists ::env(POWER_COMMIT)]} {
+  set commit [string trim $::env(POWER_COMMIT)]
+  set changes [expr {[info exists ::env(POWER_CHANGED)] ? [string trim $::env(POWER_CHANGED)] : ""}]
+} elseif {[catch {exec git rev-parse --short HEAD} commit] || [catch {exec git status --porcelain -- rtl tb design.json} status]} {
+  fail "no commit: POWER_COMMIT is not set and git gives none in [pwd]"
+} else {
+  set changes [expr {[string trim $status] eq "" ? "no" : "yes"}]
+}
+if {$commit eq ""} {
+  fail "no commit: POWER_COMMIT is set but empty"
+}
+if {![regexp {^[0-9a-f]{7,40}$} $commit]} {
+  fail "the commit '$commit' is not a hash"
+}
+if {$changes ni {yes no}} {
+  fail "POWER_CHANGED is '$changes', not yes or no"
+}
+set changed [expr {$changes eq "yes" ? ", with uncommitted changes to rtl or tb" : ""}]
+
 # libraries at TT for every Vt in the netlist
 set netlist $power_dir/netlist.v
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -525,8 +548,6 @@ if {[string first [pwd]/ $source] == 0} {
 set design_file [expr {$database eq "" ? $netlist : $database}]
 set digest [string range [lindex [exec sha256sum $design_file] 0] 0 11]
 set written [clock format [file mtime $design_file] -format {%Y-%m-%d %H:%M} -gmt 1]
-set commit [string trim [exec git rev-parse --short HEAD]]
-set changed [expr {[string trim [exec git status --porcelain -- rtl tb design.json]] ne "" ? ", with uncommitted changes to rtl or tb" : ""}]
 set lines {}
 lappend lines "Standard-cell power at TT, 0.70 V, 25 C"
 lappend lines ""
