@@ -205,6 +205,10 @@ puts $report [format "eco2_fold_gate placed at %.3f %.3f, %.3f um from the centr
 # detached meanwhile. Caps, 2 nm longer and 2 nm wider on each side, go on
 # the held line ends that the check below finds too close to a routed wire,
 # since the router checks corner spacing only between wires that it routes.
+# Clock wires on M3 and above are held 2 nm wider on each side, which keeps
+# a routed wire off the track beside them, so that the ECO adds as little
+# capacitance to the clock tree as it can. On the track beside an edge-unit
+# clock leaf, a new wire delayed 374 flops by up to 0.15 ps at SS.
 set patches {}
 set channel [open [file rootname $::env(ECO_START)].def]
 set in_nets 0
@@ -293,6 +297,7 @@ proc hold_nets {routed_names caps} {
     if {[dict exists $caps [$net getName]]} {
       set points [dict get $caps [$net getName]]
     }
+    set clock [expr {[$net getSigType] eq "CLOCK"}]
     set swire [odb::dbSWire_create $net ROUTED]
     foreach shape [shape_boxes $net] {
       if {[lindex $shape 0] eq "via"} {
@@ -303,6 +308,13 @@ proc hold_nets {routed_names caps} {
             incr capped [cap_box $swire [$via_box getTechLayer] [expr {$via_x + [$via_box xMin]}] \
               [expr {$via_y + [$via_box yMin]}] [expr {$via_x + [$via_box xMax]}] [expr {$via_y + [$via_box yMax]}] $points]
           }
+        }
+      } elseif {$clock && [[lindex $shape 0] getRoutingLevel] >= 3} {
+        lassign $shape layer x1 y1 x2 y2
+        if {$x2 - $x1 > $y2 - $y1} {
+          odb::dbSBox_create $swire $layer $x1 [expr {$y1 - 2}] $x2 [expr {$y2 + 2}] NONE
+        } else {
+          odb::dbSBox_create $swire $layer [expr {$x1 - 2}] $y1 [expr {$x2 + 2}] $y2 NONE
         }
       } else {
         odb::dbSBox_create $swire {*}$shape NONE
