@@ -123,10 +123,18 @@ configuration loaded at that frame's start. A merge takes up to 84 cycles from
 the frame end (four matching rounds of 19 cycles, then ranking, assignment and
 the write). The write then waits for any search still running from the ended
 frame, whose result comes 97 to 99 cycles after its last bin, so the new table
-is written within about 110 cycles of the tuser beat. A frame end that
-arrives during a merge is queued, one deep. Lines of 256 beats or more keep
-the whole merge inside row 0. Much shorter lines could end row 0 before the
-new table is written, so that row 1 met the old table.
+is written within about 110 cycles of the tuser beat. A line has at least
+256 beats, so a frame that ends while an earlier frame's table waits has no
+complete line. It is an early frame, which counts for no slot, or a frame
+with the detector off, which frees every slot. One frame end therefore waits
+at a time, and each later one that arrives before the merge takes it is
+folded into it: the waiting end stays a detector-off end once any folded
+frame had the detector off, and takes the error flag of the latest. The
+outcome of a run of such frames is that of one detector-off frame if any of
+them had the detector off, and that of one early frame otherwise. Lines of
+256 beats or more also keep the whole merge inside row 0. Much shorter lines
+could end row 0 before the new table is written, so that row 1 met the old
+table.
 
 Profile accumulator
 ~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,109 @@
+Release 1.2 ECO stage: one gate, five nets
+==========================================
+
+Release 1.2 changes band_finder's pending_enabled flop, whose next state
+synthesis had made one AO21 (frame_end ? frame_enabled : pending_enabled).
+``eco/eco2.tcl`` starts from a copy of release 1.1's final database
+(bc9ff1c6a66c) and moves the AO21's frame_enabled input to a new OA31x2,
+frame_enabled & (pending_enabled | !pending | merge_start), whose inputs are
+nets of release 1.1: the flop's own QN through its existing inverter
+(``u_band_finder/_1552_``), the pending flop's QN (``_0405_``) and
+merge_start (``_0627_``, the AND3 of pending and the idle state). The stage
+checks each of those cells and connections by name before it changes
+anything. The gate goes into filler sites 0.26 µm from the centre of the
+pins that it joins, under no M1 or M2 wire, and only the five nets whose
+pins changed are routed, with every other net held as a special net.
+
+The router checks corner spacing only between wires that it routes, so
+release 1.1's stage capped two held line ends at points that an earlier
+sign-off run had found. Release 1.2's stage finds them itself: after each
+route it makes every net a plain net again and runs the router's own check
+(``drt::check_drc``) on the window of the routed wires plus 1 µm. A marker
+between a routed and a held net puts a cap on that held line end, and the
+nets are routed again, up to four rounds. ``make eco2-route-check-fails``
+shows the check finding a wire placed 8 nm from an M2 wire of the new net
+in the routed database::
+
+    marker: Metal Spacing on M2 at 33849 79546 between eco2_fold_enabled probe
+    marker: Lef58EolKeepOut on M2 at 33897 79546 between eco2_fold_enabled probe
+    marker: Lef58EolKeepOut on M2 at 33802 79546 between eco2_fold_enabled probe
+    0 markers before the probe wire, 3 between it and eco2_fold_enabled
+
+Trials
+------
+
+Trial 1 (ce2e831) routed the five nets with 0 markers in the first round,
+so no cap was needed. Sign-off on its database with ``--only
+logic,layout,decks,timing,goals -j 4`` passed every check but goals, whose
+three bench figures that run did not measure: frozen (1 cell added, none
+removed, resized or moved, 5 nets rerouted), equiv, rtl, routing, drc, lvs,
+slack, clocks and electrical among them. Setup at SS read +64.75 ps
+against release 1.1's +64.92 ps:
+
+.. code-block:: text
+
+    release 1.1   749.44 data required time  (reference u_sad_search/captured_value[2], 1329.44)
+    trial 1       749.27 data required time  (reference u_sad_search/lanes[32].u_lane.magnitude[11], 1329.27)
+
+The worst path is the output m_mv_tdata[3], with the same data arrival in
+both. Its budget counts from the mean clock arrival of the core_clk
+registers, which sign-off's SDC procedure gives as a reference register.
+The mean moved by 0.0003 ps, and the reference became another register
+whose own arrival is 0.17 ps earlier at SS. The mean moved because a new
+branch of merge_start ran for 2 µm on the M3 track beside an edge-unit
+clock leaf (``clknet_1_1__leaf_u_edge_unit\/_1736_``), whose capacitance
+rose by 0.17 fF, so 374 flops of the edge unit arrive up to 0.15 ps later.
+
+Trial 2 gave the five nets a non-default rule of double spacing. The router
+stayed at 5 violations from its seventh iteration on and was stopped in the
+eleventh.
+
+Trial 3 (committed, cb18521) holds clock wires on M3 and above 2 nm wider
+on each side, which keeps routed wires off the track beside them. It routed
+with 0 markers in the first round. The edge-unit flops now arrive at most
+0.04 ps later than in release 1.1 and the mean moves by 0.00008 ps, but the
+reference register changes in the same way, and setup at SS still reads
++64.75 ps (the SS view's parasitics, same procedure). A move of the mean
+by 0.00008 ps was enough to change the reference, so the 0.17 ps stand as a
+loss against release 1.1's figure, with the cause above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Router markers
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Latest edge-unit arrival change (ps)
+   * - release 1.1
+     -
+     - +64.92
+     - +9.29
+     -
+   * - 1
+     - 0
+     - +64.75
+     - +9.29
+     - +0.15
+   * - 2
+     - 5, stopped
+     -
+     -
+     -
+   * - 3
+     - 0
+     - +64.75
+     - +9.3 (stage's own extraction)
+     - +0.04
+
+Worst paths through the new gate (``make eco2-paths``, trial 1):
+
+.. code-block:: text
+
+    ss eco2_fold_gate   setup    555.0 ps  u_band_finder/state[1]$_SDFFCE_PN0P_/QN -> u_band_finder/pending_enabled$_DFFE_PP_/D
+    ss eco2_fold_gate   hold     128.7 ps  u_band_finder/pending$_SDFFCE_PN0P_/QN -> u_band_finder/pending_enabled$_DFFE_PP_/D
+    ff eco2_fold_gate   setup    766.6 ps  u_band_finder/state[1]$_SDFFCE_PN0P_/QN -> u_band_finder/pending_enabled$_DFFE_PP_/D
+    ff eco2_fold_gate   hold      57.0 ps  u_band_finder/pending$_SDFFCE_PN0P_/QN -> u_band_finder/pending_enabled$_DFFE_PP_/D
+
+Not checked here: the sign-off of trial 3's database, which the clean run
+of release 1.2 gives, and the three bench figures of the goals check.
