@@ -12,6 +12,46 @@ route-early-lift, read with OpenROAD and OpenSTA. The clean run of release
 1.0 (release-clean) rebuilt the same database, byte for byte. Its timing figures rest on
 the typical-only SRAM views and are therefore estimates.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's layout with a second functional ECO, built by
+``make eco2-final`` from a copy of release 1.1's final database. band_finder
+now folds every frame end that comes while an earlier one waits for its
+table write into the waiting one, so a detector-off frame in such a run
+frees every slot whatever frame ends after it (*Band detector
+specification*, Band finder). Nothing at the ports changes for a stream in
+which no frame ends inside that wait. An integrator sees these changes,
+measured on the database of the committed stage (trial 3 of
+runs/eco2-route.rst, sha256 e55aa8b98d04):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2 against release 1.1
+   * - Ports, pins, pin order, outline
+     - Unchanged. Sign-off's frozen check compares them with release 1.1's
+       final database, and the LEF abstract is the same file, byte for byte.
+   * - Placement and clock tree
+     - Unchanged. One OA31x2 is added in filler sites beside its pins. No
+       cell is moved, resized or removed, and no clock net is routed again.
+   * - Routing
+     - The five nets whose pins changed (one of them new) are routed again,
+       off the tracks beside clock wires, and every other net keeps its
+       wires. Sign-off's routing and DRC checks are clean.
+   * - Timing
+     - Setup at SS +64.75 ps (release 1.1: +64.92 ps), because the register
+       that the port budgets count from changed while the mean clock arrival
+       moved by less than 0.001 ps. Hold at FF +9.3 ps, clock-pin slew at TT
+       57.2 ps, insertion and skew as in release 1.1.
+   * - Netlist
+     - 53,673 instances, one more than release 1.1.
+   * - Ring inputs, Liberty
+     - As in release 1.1: ring-input hold at FF with an ideal driver
+       +18.7 ps, and the Liberty written without the constraints' driver
+       and load.
+
 Release 1.1
 -----------
 

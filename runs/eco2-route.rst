@@ -96,14 +96,26 @@ loss against release 1.1's figure, with the cause above.
      - +9.3 (stage's own extraction)
      - +0.04
 
-Worst paths through the new gate (``make eco2-paths``, trial 1):
+Sign-off of trial 3's database in the project's folder, ``signoff run
+signoff/band_detector_eco2.toml --only logic,layout,decks,timing,goals -j 4
+--out build/signoff/eco2_trial3``, passed every check but goals, whose three
+bench figures that run did not measure: frozen (1 cell added, none removed,
+resized or moved, 5 nets rerouted), equiv, rtl, routing, drc, lvs, slack,
+clocks, electrical and ir among them. ``make eco2-scripts`` passed whole on
+the same database, with ``build/`` linked outside the checkout: targets
+(insertion 339.6 ps and skew 72.4 ps at SS), scan-shift (16 chains, 7,863
+flops), xcheck, power (idle 14.1%, partial load 54.1%), eco2-moved,
+eco2-ring-hold (+18.7 ps in func, +32.5 ps in shift, at FF with an ideal
+driver), eco2-liberty-compare (worst -2.27 ps at SS and -1.00 ps at FF, both
+on a transition) and eco2-paths:
 
 .. code-block:: text
 
     ss eco2_fold_gate   setup    555.0 ps  u_band_finder/state[1]$_SDFFCE_PN0P_/QN -> u_band_finder/pending_enabled$_DFFE_PP_/D
-    ss eco2_fold_gate   hold     128.7 ps  u_band_finder/pending$_SDFFCE_PN0P_/QN -> u_band_finder/pending_enabled$_DFFE_PP_/D
-    ff eco2_fold_gate   setup    766.6 ps  u_band_finder/state[1]$_SDFFCE_PN0P_/QN -> u_band_finder/pending_enabled$_DFFE_PP_/D
-    ff eco2_fold_gate   hold      57.0 ps  u_band_finder/pending$_SDFFCE_PN0P_/QN -> u_band_finder/pending_enabled$_DFFE_PP_/D
+    ss eco2_fold_gate   hold     128.9 ps  u_band_finder/pending$_SDFFCE_PN0P_/QN -> u_band_finder/pending_enabled$_DFFE_PP_/D
+    ff eco2_fold_gate   setup    766.2 ps  u_band_finder/state[1]$_SDFFCE_PN0P_/QN -> u_band_finder/pending_enabled$_DFFE_PP_/D
+    ff eco2_fold_gate   hold      57.1 ps  u_band_finder/pending$_SDFFCE_PN0P_/QN -> u_band_finder/pending_enabled$_DFFE_PP_/D
 
-Not checked here: the sign-off of trial 3's database, which the clean run
-of release 1.2 gives, and the three bench figures of the goals check.
+The bench and mutant checks of band_detector_eco2 ran on their own
+(runs/eco2-bench.rst). Its coverage and gate-level checks are left to the
+clean run of all three releases.
