@@ -15,11 +15,11 @@ CONFIG := signoff/band_detector.toml
 .PHONY: test test-parts lock bench-signoff early eco1-design signoff signoff-scripts signoff-released signoff-released-eco1
 
 # landing checks
-# The sign-off checks of the sources and the flow through placement share no
-# file, so they run side by side; each target's output is printed whole when
-# it ends.
+# The sign-off checks of the sources, those of the two ECO copies and the
+# flow through placement share no file, so they run in three lanes; each
+# target's output is printed whole when it ends.
 test:
-	$(MAKE) --no-print-directory -j2 --output-sync=target test-parts
+	$(MAKE) --no-print-directory -j3 --output-sync=target test-parts
 
 test-parts: lock bench-signoff check-floorplan early eco1-design eco2-bench
 
