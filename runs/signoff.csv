@@ -35,3 +35,21 @@ band_detector_eco1,setup_slack_ns,0.064916
 band_detector_eco1,synth_cells,47570
 band_detector_eco1,timed_endpoints,33657
 band_detector_eco1,wire_length_um,315059
+band_detector_eco2,bench_band_update_cycles,241
+band_detector_eco2,bench_override_cycles,4
+band_detector_eco2,bench_pixels_per_cycle,2
+band_detector_eco2,bench_window_end_ns,6.2503e+06
+band_detector_eco2,bench_window_start_ns,1.15852e+06
+band_detector_eco2,cell_area_um2,7778.77
+band_detector_eco2,core_area_um2,30711.8
+band_detector_eco2,die_area_um2,32264.5
+band_detector_eco2,excepted_endpoints,3792
+band_detector_eco2,exceptions,16
+band_detector_eco2,hold_slack_ns,0.009285
+band_detector_eco2,max_delays_ns,11
+band_detector_eco2,period_ns,1
+band_detector_eco2,power_mw,25.7898
+band_detector_eco2,setup_slack_ns,0.064748
+band_detector_eco2,synth_cells,47230
+band_detector_eco2,timed_endpoints,33657
+band_detector_eco2,wire_length_um,315075
