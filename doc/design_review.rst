@@ -7,7 +7,9 @@ there. Rows C1 to C6 were found later, by reading the plan against the
 specification. Their fixes are part of *Band detector interface*, except the
 fix of C2, which is inside the SAD search (*Band detector specification*, SAD
 search). Rows E1 to E5 come from the same kind of review of the plan for
-release 1.1, the functional ECO on release 1.0. Each row names the testbench run or physical run that covers it, and its
+release 1.1, the functional ECO on release 1.0, and rows F1 to F4 from
+the review of the plan for release 1.2, the functional ECO on release 1.1.
+Each row names the testbench run or physical run that covers it, and its
 status gives the result and the commit or run that produced it.
 
 .. list-table::
@@ -245,3 +247,68 @@ status gives the result and the commit or run that produced it.
      - the two-write cases in the tracker run of the patched copy, and the
        scan shift through every chain of the ECO's database
      - passes: the two-write cases pass on the patched copy and fail on release 1.0 (runs/eco1-bench.rst)
+   * - F1
+     - The fold makes the three-end cases pass on mutant 5 too (the
+       tracker's wait for a running search), which release 1.1's draw
+       caught only through the overwritten flags, so the draw on the
+       patched copy can end at 25 of 30, and the bad-copy check of the
+       three-end cases, which used the mutant-5 copy, starts to fail.
+     - high
+     - The mutant draw of band_detector_eco2 runs on the patched copy as
+       soon as its bench passes, before any layout work, and each survivor
+       gets an aimed test where earlier work tried none. The design and the
+       draw are not changed. A miss stays as its own pending row, and the
+       three-end cases take release 1.1's RTL as their bad copy.
+     - sign-off of band_detector_eco2 (mutants), make -f tb/tb.mk
+       bench-three-ends-fails in the patched copy
+     - misses: the draw on release 1.2's copy catches 25 of 30, with survivor
+       5 back, and stands in signoff/pending; the three-end cases fail on
+       release 1.1's RTL as their bad copy (runs/eco2-bench.rst)
+   * - F2
+     - Every table write lands within about 110 cycles of its frame end
+       and a line has at least 256 beats, so a frame that ends inside a
+       wait is early or has the detector off. State for complete frames or
+       length changes there would be unreachable, lower coverage, leave
+       mutants and, as new flops, change the clock tree and scan chains.
+     - medium
+     - The specification states the bound. The fold keeps pending_enabled
+       low once any folded frame had the detector off, one flop's next
+       state and no new flop, and the testbench asserts at every fold that
+       the folded frame had no complete line.
+     - the three-end cases of the tracker run in the patched copy, with
+       runs of two to many frame ends of both kinds in one wait, and the
+       bound's assertion with its bad copy
+     - passes: 25 fold cases pass on release 1.2's copy and the six with a
+       detector-off end before an early one fail on release 1.1's RTL; the
+       fold check fails a run on a copy whose write waits 512 cycles more
+       (runs/eco2-bench.rst)
+   * - F3
+     - Release 1.1's stage keeps its two cap points as globals that its
+       held-net loop needs, and its stamp hashes only its start, its
+       script, the finish script and the constraints, so a shared file of
+       procedures edited later would leave build/eco1 at bc9ff1c6a66c while
+       a clean make signoff rebuilt release 1.1 differently.
+     - medium
+     - Release 1.1's script stays as it is, and release 1.2's stage has its
+       own script, with every file that it sources in its stamp. make
+       signoff fails when release 1.0's or 1.1's final database differs from
+       its released checksum.
+     - the clean run's checksums of all three releases
+     - passes: release 1.1's script is unchanged, and in the clean run
+       eco2-clean make signoff rebuilt release 1.0 to f94662833c26 and
+       release 1.1 to bc9ff1c6a66c and checked both, and built release 1.2
+       to e55aa8b98d04, as trial 3 (runs/eco2-clean.rst)
+   * - F4
+     - CI took 17 min 34 s with release 1.1's bench, which alone took 81 s
+       of sign-off on 4 cores besides its copy and build, so a third bench
+       would put CI at or over its 20-minute aim.
+     - low
+     - CI runs release 1.2's bench in place of release 1.1's, since release
+       1.2's copy applies release 1.1's patches first, with the lock and
+       design checks of all three configurations. Release 1.1's bench runs
+       in its sign-off under make signoff.
+     - a CI dry run with an empty HOME, with its time recorded
+     - misses by 59 s: a dry run of bb47363 with an empty HOME passed in
+       20 min 59 s in three lanes, and one of fcf4ebf in two lanes in 23 min
+       11 s, both while a clean run's routing shared the machine (README,
+       Use)

@@ -38,3 +38,5 @@ eco1-clean2,"clean clone of 6b96a09, empty build folder; make signoff building b
 eco2-route,"copy of release 1.1's final database bc9ff1c6a66c; ECO stage of ce2e831 (one OA31, five nets routed among held ones, router check on their window), sign-off with --only (trial 1)",ECO and sign-off,0.0647,0.000,0.0093 (FF),,0 (router check); 0 (sign-off routing); 0 (sign-off drc),7779
 eco2-route,"same start; trial 1 with a double-spacing rule on the five nets (trial 2)",detailed route (stopped),,,,,5 (router),
 eco2-route,"same start; ECO stage of cb18521 (clock wires on M3 and above held 2 nm wider), sign-off with --only (trial 3)",ECO and sign-off,0.0647,0.000,0.0093 (FF),,0 (router check); 0 (sign-off routing); 0 (sign-off drc),7779
+eco2-release-check,"project folder at fcf4ebf; release 1.2 final database e55aa8b98d04; signoff run --record, then --release",release sign-off,0.0647,0.000,0.0093 (FF),,0 (sign-off routing); 0 (sign-off drc),7779
+eco2-clean,"clean clone, empty build folder; make eco views at 45b1296, then make signoff at eac578c in the same folder, building all three releases",ECO and sign-off,0.0647,0.000,0.0093 (FF),0 (route),0 (sign-off drc),7779

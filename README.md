@@ -40,11 +40,15 @@ margin of release 1.1 is kept.
 
 ## Targets and results
 
-Release 1.2's figures come from the database of the committed ECO stage
-(trial 3 of runs/eco2-route.rst, sha256 e55aa8b98d04): sign-off in full
-with `--record` and in release mode in the project's folder
-(runs/eco2-release-check.rst), and `make eco2-scripts` on the same
-database. Release 1.1's figures are those of the clean run eco1-clean2.
+Release 1.2's figures come from the clean run eco2-clean
+(runs/eco2-clean.rst): one `make signoff` in a clean clone with an empty
+build folder, started at 45b1296 for release 1.0's build and resumed in the
+same folder at eac578c, which rebuilt releases 1.0 and 1.1 with their
+released checksums (f94662833c26, bc9ff1c6a66c) and built release 1.2's
+final database with sha256 e55aa8b98d04, the same as trial 3 of the
+committed stage and as the database of the sign-off runs in the project's
+folder (runs/eco2-release-check.rst). Release 1.1's figures are those of
+the clean run eco1-clean2, which eco2-clean reproduced.
 Figures that rest on the typical-only SRAM views are estimates.
 
 | Target | Specification | Release 1.2 | Release 1.1 |
@@ -87,6 +91,12 @@ checksum (f94662833c26, bc9ff1c6a66c). Release 1.2's files are built under
 | Sign-off | `build/signoff/eco2` | `make signoff` (configuration `signoff/band_detector_eco2.toml`) |
 | Power report | `doc/power.rst` | `make eco2-scripts`, then `make eco2-power-doc POWER_RUN=NAME` |
 | Integration notes | `doc/integration.rst`, section Release 1.2 | written from the final database |
+
+Sign-off of band_detector_eco2 ends SIGNOFF OPEN in the clean run
+eco2-clean (27 checks passed, the mutant row open) and SIGNOFF FAIL in
+release mode on the mutant draw alone (29 passed). In the same run release
+1.1's sign-off ends SIGNOFF PASS and release 1.0's SIGNOFF OPEN on its
+own mutant row, as before.
 
 Closed in release 1.2: the three-end fault (25 cases of two, three and up
 to 80 frame ends in one wait, of both kinds in every order but two changes
