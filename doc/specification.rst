@@ -1043,3 +1043,17 @@ is made, as *Band detector interface*, Tracker, requires. The layout change
 is made on release 1.0's final database by ``eco/eco1.tcl``, and the plan
 of the ECO, its sign-off configuration band_detector_eco1 and its margins
 are given in runs/eco1-clean2.rst and the integration notes.
+
+Release 1.2
+-----------
+
+The bench run ``tracker_three_ends`` failed on releases 1.0 and 1.1, so
+release 1.2 changes band_finder by a second functional ECO, applied after
+release 1.1's patch. ``eco/eco2_rtl.patch`` folds every frame end that
+arrives while one waits into the waiting one, as Band finder above gives:
+pending_enabled takes frame_enabled & (pending_enabled | !pending |
+merge_start), a change of one flop's next state with no new flop, clock
+sink or scan cell, and band_tracker is unchanged. The layout change is made
+on release 1.1's final database by ``eco/eco2.tcl``, and its sign-off
+configuration band_detector_eco2, its margins and its records are given in
+runs/eco2-clean.rst, runs/eco2-route.rst and runs/eco2-bench.rst.
