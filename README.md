@@ -104,7 +104,9 @@ of kind, at the first and last cycle of the wait, with and without a
 search, at the merge's start and across a core reset, in the tracker run,
 and a fold check that fails a run when a frame with a complete line is
 folded, runs/eco2-bench.rst), the ECO's line ends, which the stage now finds
-with the router's own check on its window (runs/eco2-route.rst), and the
+with the router's own check on its window and no earlier run's coordinates
+(no held line end needed a cap in release 1.2, and the check is seen to
+find a wire placed too close, runs/eco2-route.rst), and the
 power step of `make eco1-scripts` with `build/` linked outside the checkout
 (runs/power-checkout.rst).
 
