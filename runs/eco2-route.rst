@@ -116,6 +116,10 @@ on a transition) and eco2-paths:
     ff eco2_fold_gate   setup    766.2 ps  u_band_finder/state[1]$_SDFFCE_PN0P_/QN -> u_band_finder/pending_enabled$_DFFE_PP_/D
     ff eco2_fold_gate   hold      57.1 ps  u_band_finder/pending$_SDFFCE_PN0P_/QN -> u_band_finder/pending_enabled$_DFFE_PP_/D
 
+No round found a marker, so the caps and the second routing round were
+never made in a real run: ``make eco2-route-check-fails`` shows the check
+finding a wire that is too close, but not a cap that clears it.
+
 The bench and mutant checks of band_detector_eco2 ran on their own
 (runs/eco2-bench.rst). Its coverage and gate-level checks are left to the
 clean run of all three releases.
