@@ -1,6 +1,6 @@
-# Worst setup and hold path through each cell that the ECO stage added, at
-# one corner a session (CORNER = ss or ff), on the final database with the
-# views' extracted parasitics and the functional constraints.
+# Worst setup and hold path through each cell that the ECO stage added or
+# resized, at one corner a session (CORNER = ss or ff), on the final database
+# with the views' extracted parasitics and the functional constraints.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(BUILD_DIR)
 set corner $::env(CORNER)
@@ -24,6 +24,15 @@ set cells [lsort [lmap inst [[ord::get_db_block] getInsts] {
 }]]
 if {[llength $cells] != $::env(ECO_CELL_COUNT)} {
   error "[llength $cells] cells named ${prefix}_*, $::env(ECO_CELL_COUNT) expected"
+}
+# cells that the stage resized in place, named in ECO_RESIZED
+if {[info exists ::env(ECO_RESIZED)]} {
+  foreach name $::env(ECO_RESIZED) {
+    if {[[ord::get_db_block] findInst $name] eq "NULL"} {
+      error "no resized cell $name"
+    }
+    lappend cells $name
+  }
 }
 foreach cell $cells {
   foreach side {max min} {

@@ -124,11 +124,12 @@ eco2-scripts: eco2-final eco2-views eco2-synth
 	done; \
 	exit $$status
 
-# worst paths through the ECO's new cell, at SS and FF
+# worst paths through the ECO's new cell and its resized buffer, at SS and FF
 eco2-paths: eco2-views
 	for corner in ss ff; do \
-	  BUILD_DIR=$(ECO2_FLOW) CORNER=$$corner ECO_PREFIX=eco2 ECO_CELL_COUNT=1 $(BACKEND_OPENROAD) \
-	    $(ECO2_SCRIPTS)/cell_paths.tcl > $(ECO2_FLOW)/logs/cell_paths_$$corner.log 2>&1 \
+	  BUILD_DIR=$(ECO2_FLOW) CORNER=$$corner ECO_PREFIX=eco2 ECO_CELL_COUNT=1 \
+	    ECO_RESIZED=u_vector_override/place2477 $(BACKEND_OPENROAD) $(ECO2_SCRIPTS)/cell_paths.tcl \
+	    > $(ECO2_FLOW)/logs/cell_paths_$$corner.log 2>&1 \
 	    || { tail -n 20 $(ECO2_FLOW)/logs/cell_paths_$$corner.log; exit 1; }; \
 	  grep "^$$corner " $(ECO2_FLOW)/logs/cell_paths_$$corner.log; \
 	done

@@ -83,6 +83,37 @@ $next_input disconnect
 $next_input connect $fold_net
 set changed_nets [list $fold_net $enabled_net $held_enabled $not_pending $merge_start]
 
+# the output margin
+# Port budgets count from the register whose clock arrives nearest the mean
+# arrival. The fold's wires move the mean by less than 0.001 ps, and that is
+# enough to change the nearest register to one that arrives 0.17 ps earlier
+# at SS, so the worst output path, m_mv_tdata[3], lost 0.17 ps against
+# release 1.1 with the same data arrival. Its first buffer drives 30 fF of
+# wire with a 172 ps slew at SS. Its low-Vt twin has the same footprint and
+# pin shapes, so the buffer stays in place and no wire changes; the path
+# gains about 23 ps at SS, and its output hold at FF keeps over 130 ps.
+set margin_buffer {u_vector_override/place2477}
+set margin_from [[pin_of $margin_buffer A] getNet]
+set margin_to [[pin_of $margin_buffer Y] getNet]
+expect_net {u_vector_override/m_mv_tdata\[3\]$_SDFF_PN0_} QN [$margin_from getName]
+expect_net {u_vector_override/_3045_} A [$margin_to getName]
+set margin_inst [$block findInst $margin_buffer]
+if {[[$margin_inst getMaster] getName] ne "BUFx3_ASAP7_75t_R"} {
+  error "$margin_buffer is not a BUFx3_ASAP7_75t_R"
+}
+set margin_master [$db findMaster BUFx3_ASAP7_75t_L]
+if {$margin_master eq "NULL" || [$margin_master getWidth] != [[$margin_inst getMaster] getWidth]} {
+  error "no BUFx3_ASAP7_75t_L of the same width"
+}
+lassign [$margin_inst getLocation] margin_x margin_y
+if {![$margin_inst swapMaster $margin_master]} {
+  error "$margin_buffer kept its master"
+}
+lassign [$margin_inst getLocation] x y
+if {$x != $margin_x || $y != $margin_y} {
+  error "$margin_buffer moved in the swap"
+}
+
 # placement
 # The gate goes into filler sites nearest the centre of the pins that it
 # joins, one site clear of any other cell and under no M1 or M2 wire of
@@ -454,6 +485,9 @@ puts $report "cells added"
 lassign [$fold_gate getLocation] x y
 puts $report [format "  %-40s %-24s at %.3f %.3f" [$fold_gate getName] [[$fold_gate getMaster] getName] \
   [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
+puts $report "cells resized"
+puts $report [format "  %-40s %-24s from BUFx3_ASAP7_75t_R, at %.3f %.3f" $margin_buffer \
+  [[$margin_inst getMaster] getName] [expr {$margin_x / double($micron)}] [expr {$margin_y / double($micron)}]]
 puts $report "cells removed"
 foreach name [lsort $removed] {
   puts $report "  $name"
@@ -487,5 +521,9 @@ foreach corner {ss ff} {
 report_checks -through [get_pins eco2_fold_gate/Y] -path_delay max -scenes ss -format full_clock_expanded \
   > $build/reports/eco2_paths.rpt
 report_checks -through [get_pins eco2_fold_gate/Y] -path_delay min -scenes ff -format full_clock_expanded \
+  >> $build/reports/eco2_paths.rpt
+report_checks -through [get_pins $margin_buffer/Y] -path_delay max -scenes ss -format full_clock_expanded \
+  >> $build/reports/eco2_paths.rpt
+report_checks -through [get_pins $margin_buffer/Y] -path_delay min -scenes ff -format full_clock_expanded \
   >> $build/reports/eco2_paths.rpt
 close $report

@@ -79,8 +79,9 @@ reason = "test_mode is high only in scan test and is held low in functional mode
 workload = "test=workload"
 
 # release 1.1's final database, copied by make eco2-start
-# The ECO stage places its new cell in filler sites and moves, resizes or
-# removes no start cell, so no exception is listed.
+# The ECO stage places its new cell in filler sites, swaps one buffer for its
+# low-Vt twin in place, and moves or removes no start cell, so no exception
+# is listed.
 [frozen]
 start = "build/eco2/start/band_detector.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -96,7 +97,7 @@ max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 0
+max = 1
 
 [[goal]]
 figure = "cells_moved"
