@@ -95,6 +95,11 @@ loss against release 1.1's figure, with the cause above.
      - +64.75
      - +9.3 (stage's own extraction)
      - +0.04
+   * - 4
+     - 0
+     - +78.88
+     - +9.29
+     - +0.04
 
 Sign-off of trial 3's database in the project's folder, ``signoff run
 signoff/band_detector_eco2.toml --only logic,layout,decks,timing,goals -j 4
@@ -123,3 +128,80 @@ finding a wire that is too close, but not a cap that clears it.
 The bench and mutant checks of band_detector_eco2 ran on their own
 (runs/eco2-bench.rst). Its coverage and gate-level checks are left to the
 clean run of all three releases.
+
+Trial 4: the output margin
+--------------------------
+
+Trials 1 and 3 left setup at SS 0.17 ps below release 1.1's, on the output
+m_mv_tdata[3], whose data arrival the ECO does not change. The path, as
+sign-off's SS report of trial 3 gives it (clean run eco2-clean):
+
+.. code-block:: text
+
+    u_vector_override/m_mv_tdata[3]$_SDFF_PN0_/QN (SDFHx1)     0.0695  0.4242
+    u_vector_override/place2477/Y (BUFx3_ASAP7_75t_R)  30.19 fF, slew 0.1717, 0.0731  0.4973
+    u_vector_override/_3045_/Y (INVx1_ASAP7_75t_R)              0.0785  0.5758
+    place622/Y (BUFx2_ASAP7_75t_R)                              0.0446  0.6204
+    output3705/Y (BUFx2_ASAP7_75t_R)                            0.0608  0.6812
+    m_mv_tdata[3] (out)                                                 0.6845
+    slack                                                               0.0647
+
+The first buffer after the flop drives 30 fF of wire with a 172 ps slew,
+which also slows the inverter after it. A probe on trial 3's final database
+(one corner a session, the views' parasitics and the functional
+constraints, not committed) swapped candidates for their low-Vt twins,
+which have the same footprint and pin shapes in the kit's LEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Swap
+     - m_mv_tdata[3] setup at SS
+     - Worst setup at SS
+     - m_mv_tdata[3] output hold at FF
+   * - none (trial 3)
+     - +64.75 ps
+     - +64.75 ps
+     - +139.0 ps
+   * - place2477 to BUFx3_ASAP7_75t_L
+     - +88.24 ps
+     - +78.88 ps (m_mv_tdata[14])
+     - +134.5 ps
+   * - and _3045_ to INVx1_ASAP7_75t_L
+     - +102.42 ps
+     - +78.88 ps
+     - +129.5 ps
+
+The one buffer is enough: the path then has 9 ps more than the next output,
+m_mv_tdata[14], whose path the ECO does not touch. The design already mixes
+LVT and RVT cells in its rows (8,625 LVT cells in release 1.2's netlist
+view, the clock tree among them).
+
+Trial 4 (d62b46d) adds the swap to ``eco/eco2.tcl``, after the fold and
+before routing. The stage checks the buffer's nets, its master and that the
+twin has the same width, swaps the master in place and fails if the
+location changed. No wire changes, so the same five nets are routed, with 0
+markers in the first round. The stage's report lists the buffer under
+"cells resized", and ``make eco2-paths`` reports the worst paths through it
+as well as through the new gate. The goal on cells resized is now 1.
+
+Sign-off of trial 4's database (sha256 13f8876925b1) in the project's
+folder, ``signoff run signoff/band_detector_eco2.toml --only
+logic,layout,decks,timing,goals -j 4 --out build/signoff/eco2_trial4``,
+passed every check but goals, whose three bench figures that run did not
+measure: frozen (1 cell added, 0 removed, 1 resized, 0 moved, 5 nets
+rerouted), equiv, rtl, routing, drc, lvs, slack, clocks (slew 57.2 ps),
+electrical, ir (1.19%) and power among them. Setup at SS is +78.88 ps on
+m_mv_tdata[14] and hold +9.29 ps at FF. ``make eco2-paths`` on the same
+database:
+
+.. code-block:: text
+
+    ss u_vector_override/place2477 setup     88.2 ps  u_vector_override/m_mv_tdata[3]$_SDFF_PN0_/QN -> m_mv_tdata[3]
+    ss u_vector_override/place2477 hold     273.4 ps  u_vector_override/m_mv_tdata[3]$_SDFF_PN0_/QN -> m_mv_tdata[3]
+    ff u_vector_override/place2477 setup    252.0 ps  u_vector_override/m_mv_tdata[3]$_SDFF_PN0_/QN -> m_mv_tdata[3]
+    ff u_vector_override/place2477 hold     134.5 ps  u_vector_override/m_mv_tdata[3]$_SDFF_PN0_/QN -> m_mv_tdata[3]
+
+The paths through the fold gate read as in trial 3. The clean run's
+resumption (runs/eco2-clean.rst) builds this stage again.
+

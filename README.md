@@ -257,4 +257,6 @@ dry run of fcf4ebf, with the checks in two lanes, passed in 23 minutes
 11 s, and a dry run of bb47363, in three lanes, in 20 minutes 59 s, over
 the 20-minute aim; both ran while the clean run eco2-clean built release
 1.0's ECO round on 8 threads beside them, and the flow through placement
-was the last lane to end.
+was the last lane to end. A dry run of 430e02b, in three lanes with an
+empty HOME on an otherwise idle machine, passed in 18 minutes 4 s, within
+the aim.
