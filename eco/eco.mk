@@ -30,8 +30,8 @@ ECO1_SOURCES := $(shell cd $(ECO_ROOT) && git ls-files 2>/dev/null | grep -v '^e
 define eco_stamp
 $(ECO1_STAMPS)/$(1).hash: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ cat $(2) | sha256sum; echo '$(3)'; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "eco1 $(1): inputs changed"; fi
+	@new=$$$$(mktemp $$@.XXXXXX); { cat $(2) | sha256sum; echo '$(3)'; } > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "eco1 $(1): inputs changed"; fi
 endef
 
 # the patched copy

@@ -29,8 +29,8 @@ ECO2_SOURCES := $(shell cd $(ECO2_ROOT) && git ls-files 2>/dev/null | grep -v '^
 define eco2_stamp
 $(ECO2_STAMPS)/$(1).hash: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ cat $(2) | sha256sum; echo '$(3)'; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "eco2 $(1): inputs changed"; fi
+	@new=$$$$(mktemp $$@.XXXXXX); { cat $(2) | sha256sum; echo '$(3)'; } > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "eco2 $(1): inputs changed"; fi
 endef
 
 # the doubly patched copy

@@ -63,12 +63,15 @@ report: $(REPORTS)
 FORCE:
 
 # a stage reruns when the hash of its inputs changes, whatever their dates.
-# The stamp keeps its old date while the hash stays the same
+# The stamp keeps its old date while the hash stays the same. Each make
+# writes the new hash to a file of its own, because make signoff runs builds
+# and scripts side by side, and two makes that checked one stamp through one
+# file read each other's half-written hash and ran a stage again.
 define stamp
 $(STAMPS)/$(1).hash: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ cat $(2) | sha256sum; echo '$(3)'; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+	@new=$$$$(mktemp $$@.XXXXXX); { cat $(2) | sha256sum; echo '$(3)'; } > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "$(1): inputs changed"; fi
 endef
 
 $(eval $(call stamp,synth,$(VERILOG_FILES) $(PROJECT_DIR)/design.json \
