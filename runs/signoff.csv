@@ -49,7 +49,7 @@ band_detector_eco2,hold_slack_ns,0.009285
 band_detector_eco2,max_delays_ns,11
 band_detector_eco2,period_ns,1
 band_detector_eco2,power_mw,25.7898
-band_detector_eco2,setup_slack_ns,0.064748
+band_detector_eco2,setup_slack_ns,0.078883
 band_detector_eco2,synth_cells,47230
 band_detector_eco2,timed_endpoints,33657
 band_detector_eco2,wire_length_um,315075
