@@ -297,7 +297,9 @@ status gives the result and the commit or run that produced it.
      - passes: release 1.1's script is unchanged, and in the clean run
        eco2-clean make signoff rebuilt release 1.0 to f94662833c26 and
        release 1.1 to bc9ff1c6a66c and checked both, and built release 1.2
-       to e55aa8b98d04, as trial 3 (runs/eco2-clean.rst)
+       to e55aa8b98d04, as trial 3; part 3 of the run, resumed at d62b46d,
+       checked both again and built release 1.2 to 13f8876925b1, as trial 4
+       (runs/eco2-clean.rst)
    * - F4
      - CI took 17 min 34 s with release 1.1's bench, which alone took 81 s
        of sign-off on 4 cores besides its copy and build, so a third bench
@@ -308,7 +310,8 @@ status gives the result and the commit or run that produced it.
        design checks of all three configurations. Release 1.1's bench runs
        in its sign-off under make signoff.
      - a CI dry run with an empty HOME, with its time recorded
-     - misses by 59 s: a dry run of bb47363 with an empty HOME passed in
-       20 min 59 s in three lanes, and one of fcf4ebf in two lanes in 23 min
-       11 s, both while a clean run's routing shared the machine (README,
-       Use)
+     - passes: a dry run of 430e02b with an empty HOME passed in 18 min
+       4 s in three lanes on an otherwise idle machine. Earlier dry runs
+       while a clean run's routing shared the machine missed: bb47363 in
+       20 min 59 s (three lanes), fcf4ebf in 23 min 11 s (two lanes)
+       (README, Use)

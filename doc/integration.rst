@@ -22,8 +22,9 @@ table write into the waiting one, so a detector-off frame in such a run
 frees every slot whatever frame ends after it (*Band detector
 specification*, Band finder). Nothing at the ports changes for a stream in
 which no frame ends inside that wait. An integrator sees these changes,
-measured on the database of the committed stage (trial 3 of
-runs/eco2-route.rst, sha256 e55aa8b98d04):
+measured on the database of the committed stage (trial 4 of
+runs/eco2-route.rst and part 3 of the clean run eco2-clean, sha256
+13f8876925b1):
 
 .. list-table::
    :header-rows: 1
@@ -34,23 +35,29 @@ runs/eco2-route.rst, sha256 e55aa8b98d04):
      - Unchanged. Sign-off's frozen check compares them with release 1.1's
        final database, and the LEF abstract is the same file, byte for byte.
    * - Placement and clock tree
-     - Unchanged. One OA31x2 is added in filler sites beside its pins. No
-       cell is moved, resized or removed, and no clock net is routed again.
+     - Unchanged. One OA31x2 is added in filler sites beside its pins, and
+       u_vector_override/place2477, the first buffer on the path to
+       m_mv_tdata[3], is a BUFx3 in LVT in place of RVT, with the same
+       footprint and pins. No cell is moved or removed, and no clock net is
+       routed again.
    * - Routing
      - The five nets whose pins changed (one of them new) are routed again,
        off the tracks beside clock wires, and every other net keeps its
        wires. Sign-off's routing and DRC checks are clean.
    * - Timing
-     - Setup at SS +64.75 ps (release 1.1: +64.92 ps), because the register
-       that the port budgets count from changed while the mean clock arrival
-       moved by less than 0.001 ps. Hold at FF +9.3 ps, clock-pin slew at TT
-       57.2 ps, insertion and skew as in release 1.1.
+     - Setup at SS +78.88 ps on m_mv_tdata[14] (release 1.1: +64.92 ps on
+       m_mv_tdata[3]). m_mv_tdata[3] leaves the block 17.7 ps (rise) and
+       22.4 ps (fall) earlier at SS and 4.7 and 5.1 ps earlier at FF, as the
+       Liberty views give it; its output hold at FF keeps +134.5 ps against
+       the constraints. Hold at FF +9.3 ps, clock-pin slew at TT 57.2 ps,
+       insertion and skew as in release 1.1.
    * - Netlist
      - 53,673 instances, one more than release 1.1.
    * - Ring inputs, Liberty
      - As in release 1.1: ring-input hold at FF with an ideal driver
        +18.7 ps, and the Liberty written without the constraints' driver
-       and load.
+       and load. Against release 1.1's Liberty, only m_mv_tdata[3]'s
+       clock-to-output tables move by more than 0.01 ps.
 
 Release 1.1
 -----------

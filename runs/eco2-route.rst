@@ -64,8 +64,8 @@ with 0 markers in the first round. The edge-unit flops now arrive at most
 0.04 ps later than in release 1.1 and the mean moves by 0.00008 ps, but the
 reference register changes in the same way, and setup at SS still reads
 +64.75 ps (the SS view's parasitics, same procedure). A move of the mean
-by 0.00008 ps was enough to change the reference, so the 0.17 ps stand as a
-loss against release 1.1's figure, with the cause above.
+by 0.00008 ps was enough to change the reference, so the 0.17 ps stood as a
+loss against release 1.1's figure, with the cause above, until trial 4.
 
 .. list-table::
    :header-rows: 1

@@ -23,7 +23,11 @@ after release 1.1's (`eco/eco2_rtl.patch`, one flop's next state, no new
 flop) and an ECO stage on a copy of release 1.1's final database
 (`eco/eco2.tcl`): one OA31 gate in filler sites beside its pins, five nets
 routed again, and the router's own check on their window in place of
-release 1.1's fixed cap points.
+release 1.1's fixed cap points. The stage also swaps the first buffer of
+the output path m_mv_tdata[3] for its low-Vt twin in place (same footprint
+and pins, no wire changed): the new wires had moved the mean clock arrival
+by less than 0.001 ps, which changed the register that the port budgets
+count from and took 0.17 ps from that path, and the swap gives it 23.5 ps.
 
 Release 1.2 is **not signed off**. Its mutant draw catches 25 of 30 (26
 needed): survivor 5, the tracker's wait for a running search, which release
@@ -33,34 +37,33 @@ the ports. The row `band_detector_eco2:mutants` in `signoff/pending` stands
 for that reason alone, and `signoff run --release` on its configuration
 ends SIGNOFF FAIL on the mutant draw alone, with 29 checks passed
 (runs/eco2-release-check.rst). Release 1.1 is the last release
-with SIGNOFF PASS (runs/eco1-release-check.rst). Setup at SS reads 0.17 ps
-below release 1.1's (+64.75 ps, as in release 1.0), because the register
-that the port budgets count from changed (runs/eco2-route.rst). Every other
-margin of release 1.1 is kept.
+with SIGNOFF PASS (runs/eco1-release-check.rst). Every margin of release
+1.1 is kept; setup at SS is +78.88 ps against release 1.1's +64.92 ps.
 
 ## Targets and results
 
 Release 1.2's figures come from the clean run eco2-clean
 (runs/eco2-clean.rst): one `make signoff` in a clean clone with an empty
-build folder, started at 45b1296 for release 1.0's build and resumed in the
+build folder, started at 45b1296 for release 1.0's build, resumed in the
 same folder at eac578c, which rebuilt releases 1.0 and 1.1 with their
-released checksums (f94662833c26, bc9ff1c6a66c) and built release 1.2's
-final database with sha256 e55aa8b98d04, the same as trial 3 of the
-committed stage and as the database of the sign-off runs in the project's
-folder (runs/eco2-release-check.rst). Release 1.1's figures are those of
-the clean run eco1-clean2, which eco2-clean reproduced.
+released checksums (f94662833c26, bc9ff1c6a66c), and resumed again at
+d62b46d (part 3), which built release 1.2's final database with sha256
+13f8876925b1, the same as trial 4 of the committed stage and as the
+database of the release run in the project's folder
+(runs/eco2-release-check.rst). Release 1.1's figures are those of the
+clean run eco1-clean2, which eco2-clean reproduced.
 Figures that rest on the typical-only SRAM views are estimates.
 
 | Target | Specification | Release 1.2 | Release 1.1 |
 |---|---|---|---|
-| core_clk setup | 1.0 GHz at SS, 0.63 V, 100 C | met in func and shift at SS, TT and FF: +64.75 ps at SS (func), see above | +64.92 ps |
+| core_clk setup | 1.0 GHz at SS, 0.63 V, 100 C | met in func and shift at SS, TT and FF: +78.88 ps at SS (func, m_mv_tdata[14]) | +64.92 ps (m_mv_tdata[3]) |
 | Hold | no negative slack | met in both modes: +10.9 ps at SS, +9.9 at TT, +9.3 at FF | same |
 | Ring-input hold, ideal driver | (finding of release 1.0) | +18.7 ps at FF in func, +32.5 ps in shift (`make eco2-ring-hold`) | same |
 | Liberty against the block | (finding of release 1.0) | within 0.13 ps on clock-to-output and 2.3 ps on transition at SS and FF (`make eco2-liberty-compare`) | same |
 | Clock-pin slew | at most 60 ps at TT (sign-off's bar for ASAP7) | 57.2 ps | 57.2 ps |
 | Core clock insertion and skew | at most 350 ps and 80 ps | 339.6 ps and 72.4 ps at SS, 254.7 and 52.6 at TT, 218.6 and 56.0 at FF (`make targets`, no clock net changed) | same |
 | Cells | about 50,000 (estimate), ceiling 100,000 | 53,673 instances in the netlist view; sign-off counts 44,512 logic cells in the patched copy's synthesis | 53,672; 44,848 |
-| ECO size | goals from a trial of the stage | 1 cell added, none removed, resized or moved, 5 nets routed (frozen check) | 11 cells, 24 nets |
+| ECO size | goals from a trial of the stage | 1 cell added, 1 resized (BUFx3 RVT to LVT in place), none removed or moved, 5 nets routed (frozen check) | 11 cells, 24 nets |
 | Utilization, outline | 54% (52.4% to 54.7%), die at most 32,265 µm² | 52.96%, die 210.384 by 153.360 µm, unchanged (frozen check) | same |
 | Routing | clean, M1 to M7 for signals | clean: router check 0 markers, sign-off routing and DRC 0 violations | clean |
 | Static IR drop | at most 3% per rail | 1.19% | 1.19% |
@@ -87,7 +90,7 @@ checksum (f94662833c26, bc9ff1c6a66c). Release 1.2's files are built under
 | LEF, netlist, SPEF and SDC views, Liberty at SS and FF | `build/eco2/flow/views/` | `make eco2-views` |
 | What the ECO changed | `build/eco2/flow/reports/eco2.rpt`, `moved.rpt` | `make eco2-final`, `make eco2-moved` |
 | Ring-input hold and Liberty checks | `build/eco2/ring_hold`, `build/eco2/liberty_compare` | `make eco2-ring-hold`, `make eco2-liberty-compare` |
-| Worst paths through the new gate | `build/eco2/flow/logs/cell_paths_*.log` | `make eco2-paths` |
+| Worst paths through the new gate and the resized buffer | `build/eco2/flow/logs/cell_paths_*.log` | `make eco2-paths` |
 | Sign-off | `build/signoff/eco2` | `make signoff` (configuration `signoff/band_detector_eco2.toml`) |
 | Power report | `doc/power.rst` | `make eco2-scripts`, then `make eco2-power-doc POWER_RUN=NAME` |
 | Integration notes | `doc/integration.rst`, section Release 1.2 | written from the final database |
@@ -116,14 +119,18 @@ Open in release 1.2, in `signoff/pending`:
   Survivor 26 also passes a scene aimed at it. Neither the design nor the
   draw was changed.
 
-Also open: setup at SS is +64.75 ps against release 1.1's +64.92 ps. The
-data path of the worst output is unchanged, and its budget counts from a
-register that sign-off's SDC procedure takes as the mean clock arrival. The
-new wires moved that mean by less than 0.001 ps, which was enough to change
-the register, and trial 3 keeps new wires off the tracks beside clock wires
-without changing it back (runs/eco2-route.rst). The fold check runs in the
-bench's own builds and its soak, not in sign-off's bench, whose runs cannot
-reach inside the design.
+Also closed in release 1.2: setup at SS. Without the buffer swap it read
++64.75 ps against release 1.1's +64.92 ps, with the same data path, because
+the port budgets count from a register that sign-off's SDC procedure takes
+as the mean clock arrival, and the new wires moved that mean by less than
+0.001 ps, enough to change the register. Keeping new wires off the tracks
+beside clock wires (trial 3) did not change it back; the low-Vt twin of the
+path's first buffer, which drives 30 fF with a 172 ps slew, gives the path
+23.5 ps, and the worst path is now another output, at +78.88 ps
+(runs/eco2-route.rst, trial 4).
+
+Not covered: the fold check runs in the bench's own builds and its soak,
+not in sign-off's bench, whose runs cannot reach inside the design.
 
 Releases 1.0 and 1.1 are still built by `make` exactly as before: `rtl/`,
 the flow's stages, `eco/eco1.tcl` and both configurations are unchanged,
