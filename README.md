@@ -113,12 +113,6 @@ find a wire placed too close, runs/eco2-route.rst), and the
 power step of `make eco1-scripts` with `build/` linked outside the checkout
 (runs/power-checkout.rst).
 
-Open in release 1.2, in `signoff/pending`:
-
-- `band_detector_eco2:mutants`: 25 of 30, survivors 5, 7, 18, 26 and 29.
-  Survivor 26 also passes a scene aimed at it. Neither the design nor the
-  draw was changed.
-
 Also closed in release 1.2: setup at SS. Without the buffer swap it read
 +64.75 ps against release 1.1's +64.92 ps, with the same data path, because
 the port budgets count from a register that sign-off's SDC procedure takes
@@ -129,14 +123,22 @@ path's first buffer, which drives 30 fF with a 172 ps slew, gives the path
 23.5 ps, and the worst path is now another output, at +78.88 ps
 (runs/eco2-route.rst, trial 4).
 
+Open in release 1.2, in `signoff/pending`:
+
+- `band_detector_eco2:mutants`: 25 of 30, survivors 5, 7, 18, 26 and 29.
+  Survivor 26 also passes a scene aimed at it. Neither the design nor the
+  draw was changed.
+
 Not covered: the fold check runs in the bench's own builds and its soak,
 not in sign-off's bench, whose runs cannot reach inside the design.
 
 Releases 1.0 and 1.1 are still built by `make` exactly as before: `rtl/`,
-the flow's stages, `eco/eco1.tcl` and both configurations are unchanged,
-and `make signoff` checks both released checksums after building all
-three releases. Release 1.1's bench still runs in its own sign-off, where
-`tracker_three_ends` stays a listed miss, since that design keeps the fault.
+the flow's stage scripts and settings, `eco/eco1.tcl` and both
+configurations are unchanged (the stamp rules now write each make's hash to
+a file of its own, which changes no hash), and `make signoff` checks both
+released checksums after building all three releases. Release 1.1's bench
+still runs in its own sign-off, where `tracker_three_ends` stays a listed
+miss, since that design keeps the fault.
 
 ## Release 1.1
 
