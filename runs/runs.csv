@@ -42,3 +42,4 @@ eco2-release-check,"project folder at fcf4ebf; release 1.2 final database e55aa8
 eco2-clean,"clean clone, empty build folder; make eco views at 45b1296, then make signoff at eac578c in the same folder, building all three releases",ECO and sign-off,0.0647,0.000,0.0093 (FF),0 (route),0 (sign-off drc),7779
 eco2-route,"same start; ECO stage of d62b46d (trial 3 with m_mv_tdata[3]'s first buffer swapped for BUFx3 LVT in place), sign-off with --only (trial 4)",ECO and sign-off,0.0789,0.000,0.0093 (FF),,0 (router check); 0 (sign-off routing); 0 (sign-off drc),7779
 eco2-clean,"same clone and build folder, part 3: make signoff at d62b46d (release 1.2's stage with the buffer swap), releases 1.0 and 1.1 not rebuilt and checked",ECO and sign-off,0.0789,0.000,0.0093 (FF),0 (route),0 (sign-off drc),7779
+eco2-release-check,"project folder at fcc2e10; release 1.2 final database 13f8876925b1 (trial 4); signoff run --release with the rows of eco2-clean part 3",release sign-off,0.0789,0.000,0.0093 (FF),,0 (sign-off routing); 0 (sign-off drc),7779

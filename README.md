@@ -95,11 +95,12 @@ checksum (f94662833c26, bc9ff1c6a66c). Release 1.2's files are built under
 | Power report | `doc/power.rst` | `make eco2-scripts`, then `make eco2-power-doc POWER_RUN=NAME` |
 | Integration notes | `doc/integration.rst`, section Release 1.2 | written from the final database |
 
-Sign-off of band_detector_eco2 ends SIGNOFF OPEN in the clean run
+Sign-off of band_detector_eco2 ends SIGNOFF OPEN in part 3 of the clean run
 eco2-clean (27 checks passed, the mutant row open) and SIGNOFF FAIL in
-release mode on the mutant draw alone (29 passed). In the same run release
-1.1's sign-off ends SIGNOFF PASS and release 1.0's SIGNOFF OPEN on its
-own mutant row, as before.
+release mode on the mutant draw alone (29 passed, record check among them,
+runs/eco2-release-check.rst). In the same run release 1.1's sign-off ends
+SIGNOFF PASS and release 1.0's SIGNOFF OPEN on its own mutant row, as
+before.
 
 Closed in release 1.2: the three-end fault (25 cases of two, three and up
 to 80 frame ends in one wait, of both kinds in every order but two changes
