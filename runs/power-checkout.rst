@@ -140,7 +140,15 @@ Not checked
 -----------
 
 Release 1.2's ``eco2-scripts`` passes ``POWER_CHECKOUT`` in the same way;
-its run is recorded with release 1.2's clean run. The change flag covers
+its run is recorded with release 1.2's clean run. The change flag covered
 rtl, tb and design.json of the project, not the patches in eco/ that also
 shape a copy, and both runs were made with this change to
 ``scripts/power`` and ``eco/eco.mk`` not yet committed.
+
+Later (after part 3 of the clean run eco2-clean) the flag also covers
+``eco/*.patch``, in ``scripts/power/power.mk`` and in ``power.tcl``'s own
+git call. In a scratch clone, a blank line appended to
+``eco/eco2_rtl.patch`` gave ``POWER_CHANGED=yes`` from make and one line
+from the git call that power.tcl makes, and the restored file gave
+``POWER_CHANGED=no``. No power run was made with this change; the records
+above and doc/power.rst come from the script before it.

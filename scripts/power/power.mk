@@ -52,9 +52,10 @@ power-windows: $(addprefix $(POWER_DIR)/,$(addsuffix .saif,$(POWER_WINDOWS)))
 # The report names the project's commit. A copy of the sources outside the
 # checkout (eco/eco.mk) can't find it with git, so its make is given these
 # two values on its command line. A value that git can't give is left empty,
-# and power.tcl stops on it.
+# and power.tcl stops on it. The patches in eco/ count as changes too, since
+# a copy's design is the sources with them applied.
 POWER_CHECKOUT = POWER_COMMIT=$(shell cd $(POWER_ROOT) && git rev-parse --short HEAD) \
-  POWER_CHANGED=$(shell cd $(POWER_ROOT) && status=$$(git status --porcelain -- rtl tb design.json) \
+  POWER_CHANGED=$(shell cd $(POWER_ROOT) && status=$$(git status --porcelain -- rtl tb design.json 'eco/*.patch') \
   && if test -n "$$status"; then echo yes; else echo no; fi)
 
 # The netlist or database is copied, so that a new synthesis or layout during

@@ -36,7 +36,7 @@ proc read_text {path} {
 if {[info exists ::env(POWER_COMMIT)]} {
   set commit [string trim $::env(POWER_COMMIT)]
   set changes [expr {[info exists ::env(POWER_CHANGED)] ? [string trim $::env(POWER_CHANGED)] : ""}]
-} elseif {[catch {exec git rev-parse --short HEAD} commit] || [catch {exec git status --porcelain -- rtl tb design.json} status]} {
+} elseif {[catch {exec git rev-parse --short HEAD} commit] || [catch {exec git status --porcelain -- rtl tb design.json eco/*.patch} status]} {
   fail "no commit: POWER_COMMIT is not set and git gives none in [pwd]"
 } else {
   set changes [expr {[string trim $status] eq "" ? "no" : "yes"}]
@@ -50,7 +50,7 @@ if {![regexp {^[0-9a-f]{7,40}$} $commit]} {
 if {$changes ni {yes no}} {
   fail "POWER_CHANGED is '$changes', not yes or no"
 }
-set changed [expr {$changes eq "yes" ? ", with uncommitted changes to rtl or tb" : ""}]
+set changed [expr {$changes eq "yes" ? ", with uncommitted changes to rtl, tb or the ECO patches" : ""}]
 
 # libraries at TT for every Vt in the netlist
 set netlist $power_dir/netlist.v
