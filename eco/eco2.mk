@@ -68,8 +68,23 @@ $(ECO2_START): $(ECO1_DB)
 	sha256sum $(ECO1_FINAL) $@
 
 # the ECO stage: the change by instance and net names, placed in free sites
-# and routed, then filled and streamed by the flow's finish script
+# and routed, then filled and streamed by the flow's finish script. Each
+# routing round is a session of its own from the start; a round that finds
+# held line ends to cap ends with status 3, and the next one routes with
+# every cap found so far, up to four rounds.
+# $(1): build folder, $(2): start database
+define eco2_rounds
+rm -f $(1)/eco/caps.txt; for round in 1 2 3 4; do \
+  BUILD_DIR=$(1) ECO_START=$(2) ECO_ROUND=$$round ECO_CAPS=$(1)/eco/caps.txt $(BACKEND_OPENROAD) \
+    $(ECO2_SCRIPTS)/eco2.tcl > $(1)/logs/eco2_$$round.log 2>&1; status=$$?; \
+  tail -n 3 $(1)/logs/eco2_$$round.log; \
+  if [ $$status -eq 0 ]; then exit 0; fi; \
+  if [ $$status -ne 3 ]; then echo "eco2 round $$round: exit status $$status"; exit 1; fi; \
+done; echo "eco2: four rounds found new line ends to cap"; exit 1
+endef
+
 $(eval $(call eco2_stamp,eco,$(ECO2_START) $(ECO2_SCRIPTS)/eco2.tcl $(ECO2_SCRIPTS)/route_check.tcl \
+  $(ECO2_SCRIPTS)/route_check_run.tcl \
   $(FLOW_DIR)/finish.tcl $(SDC_FILES)))
 
 eco2: $(ECO2_DB)
@@ -77,8 +92,7 @@ eco2-final: $(ECO2_DB)
 
 $(ECO2_DB): $(ECO2_STAMPS)/eco.hash
 	@mkdir -p $(ECO2_FLOW)/logs $(ECO2_FLOW)/reports $(ECO2_FLOW)/eco
-	BUILD_DIR=$(ECO2_FLOW) ECO_START=$(ECO2_START) $(BACKEND_OPENROAD) $(ECO2_SCRIPTS)/eco2.tcl 2>&1 \
-	  | tee $(ECO2_FLOW)/logs/eco2.log; test $${PIPESTATUS[0]} -eq 0
+	$(call eco2_rounds,$(ECO2_FLOW),$(ECO2_START))
 	BUILD_DIR=$(ECO2_FLOW) FINISH_INPUT=$(ECO2_ROUTED) FINISH_OUTPUT=$@ $(BACKEND_OPENROAD) \
 	  $(FLOW_DIR)/finish.tcl 2>&1 | tee $(ECO2_FLOW)/logs/eco2_finish.log; test $${PIPESTATUS[0]} -eq 0
 
@@ -150,3 +164,38 @@ eco2-route-check-fails:
 	  $(ECO2_SCRIPTS)/route_check_probe.tcl > $(ECO2_DIR)/route_check/probe.log 2>&1 \
 	  || { tail -n 5 $(ECO2_DIR)/route_check/probe.log; exit 1; }
 	grep '^marker\|markers before' $(ECO2_DIR)/route_check/probe.log
+
+# the stage's routing rounds on a probe start: release 1.1's final database
+# with a short M3 wire added to a held net where its corner faces, 8 nm past
+# it on the next track, a line end of eco2_fold_enabled as the stage routed
+# it. eco2-route-check-corner: the check must find that corner in round 1.
+# eco2-cap-round-probe: the round's cap must then clear it, so that the
+# stage ends without a marker on a routed net.
+ECO2_PROBE := $(ECO2_DIR)/cap_probe
+
+.PHONY: eco2-cap-probe-run eco2-route-check-corner eco2-cap-round-probe
+
+eco2-cap-probe-run: $(ECO2_DB)
+	rm -rf $(ECO2_PROBE)
+	mkdir -p $(ECO2_PROBE)/flow/logs $(ECO2_PROBE)/flow/reports $(ECO2_PROBE)/flow/eco
+	PROBE_DB=$(ECO2_ROUTED) PROBE_DIR=$(ECO2_PROBE) $(BACKEND_OPENROAD) $(ECO2_SCRIPTS)/cap_probe_find.tcl \
+	  > $(ECO2_PROBE)/find.log 2>&1 || { tail -n 5 $(ECO2_PROBE)/find.log; exit 1; }
+	grep '^candidate\|^stub' $(ECO2_PROBE)/find.log
+	ECO_START=$(ECO2_START) PROBE_DIR=$(ECO2_PROBE) $(BACKEND_OPENROAD) $(ECO2_SCRIPTS)/cap_probe_start.tcl \
+	  > $(ECO2_PROBE)/start.log 2>&1 || { tail -n 5 $(ECO2_PROBE)/start.log; exit 1; }
+	grep '^probe start' $(ECO2_PROBE)/start.log
+	-$(call eco2_rounds,$(ECO2_PROBE)/flow,$(ECO2_PROBE)/start/band_detector.odb)
+	grep '^round\|caps on held\|router check' $(ECO2_PROBE)/flow/reports/eco2.rpt
+
+eco2-route-check-corner: eco2-cap-probe-run
+	@host=$$(cat $(ECO2_PROBE)/host.txt); \
+	if grep '^round 1 marker: Corner Spacing on M3' $(ECO2_PROBE)/flow/reports/eco2.rpt \
+	  | grep -wF -- "$$host" | grep -qwF eco2_fold_enabled; then \
+	  echo "the check finds the corner of $$host beside eco2_fold_enabled in round 1, as it must"; \
+	else echo "the check missed the corner of $$host beside eco2_fold_enabled"; exit 1; fi
+
+eco2-cap-round-probe: eco2-cap-probe-run
+	@if grep -q '^round 2:' $(ECO2_PROBE)/flow/reports/eco2.rpt \
+	  && grep -q '^router check markers 0,' $(ECO2_PROBE)/flow/reports/eco2.rpt; then \
+	  echo "the cap round clears the corner: no marker on a routed net after round 2 or later"; \
+	else echo "the cap round did not clear the corner (flow/reports/eco2.rpt in $(ECO2_PROBE))"; exit 1; fi

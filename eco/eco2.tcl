@@ -21,9 +21,12 @@ set tech [$db getTech]
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 file mkdir $build/eco $build/reports
-set report [open $build/reports/eco2.rpt w]
+if {![string is integer -strict $::env(ECO_ROUND)] || $::env(ECO_ROUND) < 1} {
+  error "ECO_ROUND is '$::env(ECO_ROUND)', not a round number"
+}
+set report [open $build/reports/eco2.rpt [expr {$::env(ECO_ROUND) == 1 ? "w" : "a"}]]
 
-source [file dirname [info script]]/route_check.tcl
+set route_check_run [file dirname [info script]]/route_check_run.tcl
 
 proc pin_of {inst_name pin} {
   set inst [[ord::get_db_block] findInst $inst_name]
@@ -401,80 +404,127 @@ proc clear_access {} {
 }
 
 # routing rounds
-# Each round routes the changed nets among the held ones and then runs the
+# A round routes the changed nets among the held ones and then runs the
 # router's own check, with every net a plain net again, on the window of the
 # routed wires. A marker between a routed and a held net gives a cap on that
 # held line end, and the changed nets are routed again with every cap found
-# so far.
+# so far. Each round is a session of its own from the start (make runs up
+# to four: ECO_ROUND, with the caps so far in the file ECO_CAPS), and the
+# check is a session of its own on the round's database
+# (route_check_run.tcl), since within one session the router keeps the held
+# nets as it first read them: the check found no corner spacing to them,
+# and the next round's routing took no notice of the caps (hand runs on the
+# probe start of make eco2-cap-round-probe). A round that finds new line
+# ends to cap writes them and exits with status 3.
 set routed_names [lmap net $changed_nets {$net getName}]
+set round $::env(ECO_ROUND)
 set caps {}
-set markers -1
-for {set round 1} {$round <= 4} {incr round} {
-  foreach net $changed_nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+if {$round > 1} {
+  set channel [open $::env(ECO_CAPS)]
+  foreach line [split [string trim [read $channel]] \n] {
+    lassign $line name layer_name x y
+    set cap_layer [$tech findLayer $layer_name]
+    if {[llength $line] != 4 || $cap_layer eq "NULL" || ![string is integer -strict $x]
+        || ![string is integer -strict $y]} {
+      error "round $round: unparsed line '$line' in $::env(ECO_CAPS)"
     }
-    $net clearGuides
+    dict lappend caps $name [list $cap_layer $x $y]
   }
-  set capped [hold_nets $routed_names $caps]
-  set wanted [llength [concat {*}[dict values $caps]]]
-  if {$capped < $wanted} {
-    error "round $round: $capped line-end caps made for $wanted points"
+  close $channel
+}
+foreach net $changed_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
-  clear_access
-  global_route -congestion_report_file $build/reports/congestion_eco2_$round.rpt
-  detailed_route -output_drc $build/reports/eco2_route_$round.rpt -verbose 1
-  release_nets
+  $net clearGuides
+}
+set capped [hold_nets $routed_names $caps]
+set wanted [llength [concat {*}[dict values $caps]]]
+if {$capped < $wanted} {
+  error "round $round: $capped line-end caps made for $wanted points"
+}
+clear_access
+global_route -congestion_report_file $build/reports/congestion_eco2_$round.rpt
+detailed_route -output_drc $build/reports/eco2_route_$round.rpt -verbose 1
+release_nets
 
-  set x1 {}
-  foreach net $changed_nets {
-    foreach shape [shape_boxes $net] {
-      if {[lindex $shape 0] eq "via"} {
-        lassign $shape kind via bx by
-        set bx2 $bx
-        set by2 $by
-      } else {
-        lassign $shape layer bx by bx2 by2
-      }
-      if {$x1 eq {}} {
-        lassign [list $bx $by $bx2 $by2] x1 y1 x2 y2
-      }
-      set x1 [expr {min($x1, $bx)}]
-      set y1 [expr {min($y1, $by)}]
-      set x2 [expr {max($x2, $bx2)}]
-      set y2 [expr {max($y2, $by2)}]
+set x1 {}
+foreach net $changed_nets {
+  foreach shape [shape_boxes $net] {
+    if {[lindex $shape 0] eq "via"} {
+      lassign $shape kind via bx by
+      set bx2 $bx
+      set by2 $by
+    } else {
+      lassign $shape layer bx by bx2 by2
+    }
+    if {$x1 eq {}} {
+      lassign [list $bx $by $bx2 $by2] x1 y1 x2 y2
+    }
+    set x1 [expr {min($x1, $bx)}]
+    set y1 [expr {min($y1, $by)}]
+    set x2 [expr {max($x2, $bx2)}]
+    set y2 [expr {max($y2, $by2)}]
+  }
+}
+set window [list [expr {$x1 - 1000}] [expr {$y1 - 1000}] [expr {$x2 + 1000}] [expr {$y2 + 1000}]]
+set found 0
+write_db $build/eco/round_$round.odb
+set ::env(CHECK_DB) $build/eco/round_$round.odb
+set ::env(CHECK_BOX) $window
+set ::env(CHECK_REPORT) $build/reports/eco2_check_$round.rpt
+set ::env(CHECK_MARKERS) $build/eco/round_$round.markers
+file delete $::env(CHECK_MARKERS)
+exec openroad -exit -no_init -no_splash -threads 6 $route_check_run >& $build/eco/round_$round.log
+set channel [open $::env(CHECK_MARKERS)]
+set window_list [lindex [read $channel] 0]
+close $channel
+foreach marker $window_list {
+  if {[llength $marker] != 5} {
+    error "round $round: unparsed marker '$marker' in $::env(CHECK_MARKERS)"
+  }
+}
+file delete $build/eco/round_$round.odb
+set markers 0
+foreach marker $window_list {
+  lassign $marker type layer_name x y nets
+  puts $report "round $round marker: $type on $layer_name at $x $y between $nets"
+  set routed_here [lmap name $nets {expr {$name in $routed_names ? $name : [continue]}}]
+  set held_here [lmap name $nets {expr {$name ni $routed_names ? $name : [continue]}}]
+  if {$routed_here eq {}} {
+    continue
+  }
+  incr markers
+  if {$held_here eq {}} {
+    continue
+  }
+  set point [list [$tech findLayer $layer_name] $x $y]
+  foreach name $held_here {
+    if {![dict exists $caps $name] || $point ni [dict get $caps $name]} {
+      dict lappend caps $name $point
+      incr found
     }
   }
-  set window [list [expr {$x1 - 1000}] [expr {$y1 - 1000}] [expr {$x2 + 1000}] [expr {$y2 + 1000}]]
-  set found 0
-  set window_list [window_markers $window $build/reports/eco2_check_$round.rpt]
-  set markers 0
-  foreach marker $window_list {
-    lassign $marker type layer_name x y nets
-    puts $report "round $round marker: $type on $layer_name at $x $y between $nets"
-    set routed_here [lmap name $nets {expr {$name in $routed_names ? $name : [continue]}}]
-    set held_here [lmap name $nets {expr {$name ni $routed_names ? $name : [continue]}}]
-    if {$routed_here eq {}} {
-      continue
-    }
-    incr markers
-    if {$held_here eq {}} {
-      continue
-    }
-    set point [list [$tech findLayer $layer_name] $x $y]
-    foreach name $held_here {
-      if {![dict exists $caps $name] || $point ni [dict get $caps $name]} {
-        dict lappend caps $name $point
-        incr found
-      }
+}
+puts $report "round $round: [llength $window_list] markers in the window, $markers on routed nets,\
+  $found new line ends to cap"
+flush $report
+if {$markers != 0 && $found != 0} {
+  if {$round >= 4} {
+    close $report
+    error "round $round: $markers markers on routed nets, and no round is left"
+  }
+  set channel [open $::env(ECO_CAPS).new w]
+  dict for {name points} $caps {
+    foreach point $points {
+      lassign $point cap_layer x y
+      puts $channel [list $name [$cap_layer getName] $x $y]
     }
   }
-  puts $report "round $round: [llength $window_list] markers in the window, $markers on routed nets,\
-    $found new line ends to cap"
-  flush $report
-  if {$markers == 0 || $found == 0} {
-    break
-  }
+  close $channel
+  file rename -force $::env(ECO_CAPS).new $::env(ECO_CAPS)
+  close $report
+  exit 3
 }
 set cap_count [llength [concat {*}[dict values $caps]]]
 puts $report "$cap_count line-end caps on held nets: [dict keys $caps]"

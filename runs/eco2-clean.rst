@@ -46,6 +46,14 @@ hash to a file of its own (63dcee6, after this run); four makes of
 ``eco2-final`` at once in the project's folder then found every stamp
 unchanged.
 
+After part 3, release 1.2's stage changed again: each routing round and
+its check now run in sessions of their own (runs/eco2-route.rst, "Routing
+rounds in sessions of their own"). That changes the stage's stamp, so a
+clean run at the landed commit would run the stage again; rebuilt so in the
+project's folder, it found no marker on a routed net in round 1 and wrote
+the same final database, 13f8876925b1, as part 3. No part of this clean run
+was made with that script.
+
 .. list-table::
    :header-rows: 1
 

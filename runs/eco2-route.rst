@@ -205,3 +205,76 @@ database:
 The paths through the fold gate read as in trial 3. The clean run's
 resumption (runs/eco2-clean.rst) builds this stage again.
 
+Routing rounds in sessions of their own
+---------------------------------------
+
+No real run of the stage had found a marker, so its cap round had never run
+(above). A probe then placed a short M3 wire of another net 8 nm past a
+line end of eco2_fold_enabled, on the next track, in a copy of the start,
+where the router's check on the routed database of trial 4, in a session of
+its own, finds corner spacing to it and nothing else. The stage as
+committed in d62b46d, run by hand on that start (not committed), routed
+eco2_fold_enabled as in trial 4 and its check found no marker in round 1.
+The same check in a fresh session on the round's database found the
+corner:
+
+.. code-block:: text
+
+    MK {Corner Spacing} M3 32535 79621 {probe_stub eco2_fold_enabled}
+
+Within one session the router keeps the held nets as it first read them, as
+special nets, and it checks no corner spacing to special nets. Hand runs of
+the stage with the check moved to a session of its own (not committed) then
+found the corner in round 1 and capped the held line end, but round 2, in
+the same session, routed the same wire again and the stage stopped with 1
+marker; so did caps 22 nm long, and caps 38 nm wider on each side that
+cover the routed wire's own track. A stage run that was given the cap
+before its first round, in a fresh session, routed around it.
+
+The stage now runs each round as a session of its own from the start:
+``eco/eco2.tcl`` routes once with the caps found so far (``ECO_ROUND``,
+``ECO_CAPS``), runs the check in a session of its own on the round's
+database (``eco/route_check_run.tcl``), and writes the new caps and ends
+with status 3 when it finds held line ends to cap; the make recipe
+(``eco2_rounds`` in ``eco/eco2.mk``) runs up to four rounds. Both new files
+are in the stage's stamp. Built again in the project's folder, the stage
+found no marker on a routed net in round 1 and its final database is the
+same, byte for byte, as trial 4's (13f8876925b1), so every sign-off and
+script result above stands for it. The check in its own session also shows
+4 markers on release 1.1's net u_band_finder/_0640_ alone (M2 at 24.615,
+75.789: metal spacing and end-of-line keep-out between two of its own
+shapes 8 nm apart), which no routed net shares, so the stage counts none of
+them; sign-off's drc passed on releases 1.1 and 1.2 with that net
+unchanged.
+
+``make eco2-route-check-corner eco2-cap-round-probe`` builds the probe in
+``build/eco2/cap_probe`` from the committed files: ``eco/cap_probe_find.tcl``
+picks the stub on the stage's routed database (the first place beside an
+M3 line end of eco2_fold_enabled where the check finds corner spacing and
+nothing else), ``eco/cap_probe_start.tcl`` adds it to the wire of a held
+net of the start and checks that it is clean there, and the stage's rounds
+run on that start:
+
+
+.. code-block:: text
+
+    candidate M3 33768 79565 33786 79665: 1 corner markers with eco2_fold_enabled, 0 others
+    probe start written with a stub of _000_ at M3 33768 79565 33786 79665
+    round 1 marker: Corner Spacing on M3 at 33795 79565 between _000_ eco2_fold_enabled
+    round 1: 5 markers in the window, 1 on routed nets, 1 new line ends to cap
+    round 2: 4 markers in the window, 0 on routed nets, 0 new line ends to cap
+    1 line-end caps on held nets: _000_
+    router check markers 0, antenna violations 0
+    the check finds the corner of _000_ beside eco2_fold_enabled in round 1, as it must
+    the cap round clears the corner: no marker on a routed net after round 2 or later
+
+(The 4 markers of each round that the excerpt leaves out are those of
+u_band_finder/_0640_.) On the same probe start, the stage of d62b46d, run
+by hand from a copy of its script, reported "round 1: 0 markers in the
+window, 0 on routed nets, 0 new line ends to cap", and the target's test on
+that report prints "the check missed the corner of _000_ beside
+eco2_fold_enabled" (the copy then stopped on the constraints' path, which
+its folder lacks, after its routing). The cap round has now run: a cap 2 nm long and 2 nm
+wider on each side, in a round of its own, turned the router off the held
+corner. Each of the two targets ran the probe once, about 9 minutes each,
+on 6 threads.

@@ -43,3 +43,5 @@ eco2-clean,"clean clone, empty build folder; make eco views at 45b1296, then mak
 eco2-route,"same start; ECO stage of d62b46d (trial 3 with m_mv_tdata[3]'s first buffer swapped for BUFx3 LVT in place), sign-off with --only (trial 4)",ECO and sign-off,0.0789,0.000,0.0093 (FF),,0 (router check); 0 (sign-off routing); 0 (sign-off drc),7779
 eco2-clean,"same clone and build folder, part 3: make signoff at d62b46d (release 1.2's stage with the buffer swap), releases 1.0 and 1.1 not rebuilt and checked",ECO and sign-off,0.0789,0.000,0.0093 (FF),0 (route),0 (sign-off drc),7779
 eco2-release-check,"project folder at fcc2e10; release 1.2 final database 13f8876925b1 (trial 4); signoff run --release with the rows of eco2-clean part 3",release sign-off,0.0789,0.000,0.0093 (FF),,0 (sign-off routing); 0 (sign-off drc),7779
+eco2-route,"same start; ECO stage with each routing round and its check in a session of their own (make eco2-final in the project's folder), final 13f8876925b1 as trial 4",ECO,,,,,0 (router check),
+eco2-route,"probe start: release 1.1's final database with an M3 stub of net _000_ 8 nm past a line end of eco2_fold_enabled (make eco2-route-check-corner eco2-cap-round-probe)",ECO probe,,,,,1 (round 1); 0 (round 2),

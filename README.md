@@ -86,7 +86,7 @@ checksum (f94662833c26, bc9ff1c6a66c). Release 1.2's files are built under
 |---|---|---|
 | Patched RTL and bench | `build/eco2/src` (`eco/rtl.patch`, `eco/bench.patch`, `eco/eco2_rtl.patch`, `eco/eco2_bench.patch` on a copy of the sources) | `make eco2-src` |
 | Netlist of the patched RTL, for equivalence | `build/eco2/flow/synth/band_detector.v` | `make eco2-synth` |
-| Final database, DEF and GDS | `build/eco2/flow/final/` | `make eco2-final` (`eco/eco2.tcl`, then the flow's finish script) |
+| Final database, DEF and GDS | `build/eco2/flow/final/` | `make eco2-final` (`eco/eco2.tcl` in up to four routing rounds, then the flow's finish script) |
 | LEF, netlist, SPEF and SDC views, Liberty at SS and FF | `build/eco2/flow/views/` | `make eco2-views` |
 | What the ECO changed | `build/eco2/flow/reports/eco2.rpt`, `moved.rpt` | `make eco2-final`, `make eco2-moved` |
 | Ring-input hold and Liberty checks | `build/eco2/ring_hold`, `build/eco2/liberty_compare` | `make eco2-ring-hold`, `make eco2-liberty-compare` |
@@ -112,7 +112,13 @@ with the router's own check on its window and no earlier run's coordinates
 (no held line end needed a cap in release 1.2, and the check is seen to
 find a wire placed too close, runs/eco2-route.rst), and the
 power step of `make eco1-scripts` with `build/` linked outside the checkout
-(runs/power-checkout.rst).
+(runs/power-checkout.rst). A probe with a held wire's corner placed 8 nm
+from a line end of the new net showed that within one session the router's
+check missed that corner and a second routing round took no notice of its
+cap; the stage now runs each routing round, and the check, in a session of
+its own, and on the probe it finds the corner, caps it and routes clean in
+round 2 (`make eco2-route-check-corner eco2-cap-round-probe`). Built again
+so, release 1.2's final database is the same file (13f8876925b1).
 
 Also closed in release 1.2: setup at SS. Without the buffer swap it read
 +64.75 ps against release 1.1's +64.92 ps, with the same data path, because
@@ -246,6 +252,7 @@ and which the project needs.
 | `make eco2-src`, `make eco2-synth`, `make eco2-final eco2-views` | release 1.2's doubly patched copy, its synthesis, and its ECO stage on a copy of release 1.1's final database with fill, GDS and views |
 | `make eco2-moved`, `make eco2-ring-hold`, `make eco2-liberty-compare`, `make eco2-paths` | what release 1.2's ECO changed, the ring-input hold, the Liberty against the block, and the worst paths through the new gate |
 | `make eco2-route-check-fails` | the stage's routing check on its routed database with a wire placed too close to the new net, which it must find |
+| `make eco2-route-check-corner`, `make eco2-cap-round-probe` | the stage's routing rounds on a probe start with a held wire's corner 8 nm past a line end of the new net: round 1 must find the corner, and its cap must clear it (about 9 minutes each) |
 | `make eco2-bench`, `make eco2-scripts` | lock, design and bench of band_detector_eco2 (part of `make test`), and the project's scripts on release 1.2's final database |
 | `make mutant-traces` | the mutant survivors built by hand, with their port values compared with the design's at every clock edge of the twelve runs |
 
