@@ -116,12 +116,16 @@ $(SCAN_DB): $(STAMPS)/scan.hash
 $(PLACE_DB): $(STAMPS)/place.hash
 	$(call stage,place)
 
-# the placed design in each mode
+# the placed design in each mode, the two sessions side by side (they read
+# the same database and write files of their own), which shortens CI's
+# longest lane
 $(REPORTS) &: $(STAMPS)/report.hash
-	MODE=func $(OPENROAD) $(FLOW_DIR)/report.tcl 2>&1 | tee $(BUILD_DIR)/logs/report_func.log; \
-	  test $${PIPESTATUS[0]} -eq 0
-	MODE=shift $(OPENROAD) $(FLOW_DIR)/report.tcl 2>&1 | tee $(BUILD_DIR)/logs/report_shift.log; \
-	  test $${PIPESTATUS[0]} -eq 0
+	@mkdir -p $(BUILD_DIR)/logs
+	MODE=func $(OPENROAD) $(FLOW_DIR)/report.tcl > $(BUILD_DIR)/logs/report_func.log 2>&1 & func=$$!; \
+	MODE=shift $(OPENROAD) $(FLOW_DIR)/report.tcl > $(BUILD_DIR)/logs/report_shift.log 2>&1; shift=$$?; \
+	wait $$func; func=$$?; \
+	for mode in func shift; do echo "report $$mode:"; tail -n 5 $(BUILD_DIR)/logs/report_$$mode.log; done; \
+	test $$func -eq 0 && test $$shift -eq 0
 
 # picture of the placed design, kept under 200 KB
 IMAGE ?= $(BUILD_DIR)/reports/place.png
