@@ -310,8 +310,9 @@ status gives the result and the commit or run that produced it.
        design checks of all three configurations. Release 1.1's bench runs
        in its sign-off under make signoff.
      - a CI dry run with an empty HOME, with its time recorded
-     - passes: a dry run of 430e02b with an empty HOME passed in 18 min
-       4 s in three lanes on an otherwise idle machine. Earlier dry runs
-       while a clean run's routing shared the machine missed: bb47363 in
-       20 min 59 s (three lanes), fcf4ebf in 23 min 11 s (two lanes)
-       (README, Use)
+     - passes: dry runs with an empty HOME on an otherwise idle machine
+       passed in 18 min 4 s (430e02b) and, with the flow lane's two mode
+       reports side by side, in 17 min 59 s (0965701). Missed: 34c49c5 in
+       22 min 11 s on an idle machine with the reports one after the other,
+       and, with other runs sharing the machine, 64caf51 in 22 min 34 s,
+       bb47363 in 20 min 59 s and fcf4ebf in 23 min 11 s (README, Use)

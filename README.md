@@ -276,4 +276,10 @@ the 20-minute aim; both ran while the clean run eco2-clean built release
 1.0's ECO round on 8 threads beside them, and the flow through placement
 was the last lane to end. A dry run of 430e02b, in three lanes with an
 empty HOME on an otherwise idle machine, passed in 18 minutes 4 s, within
-the aim.
+the aim. A dry run of 64caf51 passed in 22 minutes 34 s while a 4-thread
+routing probe shared the machine, and one of 34c49c5 in 22 minutes 11 s on
+an otherwise idle machine, each step of the flow lane about a fifth slower
+than in 430e02b's run; the two mode reports of that lane then ran one after
+the other (2 and 4 minutes). They now run side by side, and a dry run of
+0965701 on an otherwise idle machine passed in 17 minutes 59 s, with the
+reports taking 2 minutes.
