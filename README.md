@@ -48,8 +48,9 @@ build folder, started at 45b1296 for release 1.0's build, resumed in the
 same folder at eac578c, which rebuilt releases 1.0 and 1.1 with their
 released checksums (f94662833c26, bc9ff1c6a66c), and resumed again at
 d62b46d (part 3), which built release 1.2's final database with sha256
-13f8876925b1, the same as trial 4 of the committed stage and as the
-database of the release run in the project's folder
+13f8876925b1, the same as trial 4, as the committed stage (with its
+routing rounds in sessions of their own) builds it in the project's folder,
+and as the database of the release run there
 (runs/eco2-release-check.rst). Release 1.1's figures are those of the
 clean run eco1-clean2, which eco2-clean reproduced.
 Figures that rest on the typical-only SRAM views are estimates.
@@ -142,7 +143,8 @@ not in sign-off's bench, whose runs cannot reach inside the design.
 Releases 1.0 and 1.1 are still built by `make` exactly as before: `rtl/`,
 the flow's stage scripts and settings, `eco/eco1.tcl` and both
 configurations are unchanged (the stamp rules now write each make's hash to
-a file of its own, which changes no hash), and `make signoff` checks both
+a file of its own, which changes no hash, and the two placement reports run
+side by side, which changes no stage), and `make signoff` checks both
 released checksums after building all three releases. Release 1.1's bench
 still runs in its own sign-off, where `tracker_three_ends` stays a listed
 miss, since that design keeps the fault.
