@@ -3,24 +3,11 @@
 # of eco2_fold_enabled, where the router's check finds corner spacing to it
 # and nothing else. The place is written to PROBE_DIR/stub.txt.
 source [file dirname [info script]]/route_check.tcl
+source [file dirname [info script]]/cap_probe_stub.tcl
 read_db $::env(PROBE_DB)
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set target eco2_fold_enabled
-
-proc add_stub {name box} {
-  global block tech
-  lassign $box layer x1 y1 x2 y2
-  set net [odb::dbNet_create $block $name]
-  set encoder [odb::dbWireEncoder]
-  $encoder begin [odb::dbWire_create $net]
-  $encoder newPath [$tech findLayer $layer] ROUTED
-  set xc [expr {($x1 + $x2) / 2}]
-  $encoder addPoint $xc [expr {$y1 + 9}]
-  $encoder addPoint $xc [expr {$y2 - 9}]
-  $encoder end
-  return $net
-}
 
 set shapes {}
 set path [odb::dbWirePath]

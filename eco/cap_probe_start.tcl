@@ -3,6 +3,7 @@
 # that it is held, capped and extracted as that net's. The stub must be
 # clean in the start. The host's name is written to PROBE_DIR/host.txt.
 source [file dirname [info script]]/route_check.tcl
+source [file dirname [info script]]/cap_probe_stub.tcl
 read_db $::env(ECO_START)
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -23,14 +24,7 @@ foreach net [$block getNets] {
 if {$host eq {}} {
   error "no routed signal net to hold the stub"
 }
-set stub [odb::dbNet_create $block probe_stub]
-set encoder [odb::dbWireEncoder]
-$encoder begin [odb::dbWire_create $stub]
-$encoder newPath [$tech findLayer $layer] ROUTED
-set xc [expr {($x1 + $x2) / 2}]
-$encoder addPoint $xc [expr {$y1 + 9}]
-$encoder addPoint $xc [expr {$y2 - 9}]
-$encoder end
+set stub [add_stub probe_stub [list $layer $x1 $y1 $x2 $y2]]
 [$host getWire] append [$stub getWire]
 odb::dbNet_destroy $stub
 

@@ -277,4 +277,7 @@ eco2_fold_enabled" (the copy then stopped on the constraints' path, which
 its folder lacks, after its routing). The cap round has now run: a cap 2 nm long and 2 nm
 wider on each side, in a round of its own, turned the router off the held
 corner. Each of the two targets ran the probe once, about 9 minutes each,
-on 6 threads.
+on 6 threads, in two make calls; in one call (``make -k
+eco2-route-check-corner eco2-cap-round-probe``) one probe run serves both.
+The stub's wire is made by one procedure (``eco/cap_probe_stub.tcl``) in
+both probe steps.

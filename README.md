@@ -254,7 +254,7 @@ and which the project needs.
 | `make eco2-src`, `make eco2-synth`, `make eco2-final eco2-views` | release 1.2's doubly patched copy, its synthesis, and its ECO stage on a copy of release 1.1's final database with fill, GDS and views |
 | `make eco2-moved`, `make eco2-ring-hold`, `make eco2-liberty-compare`, `make eco2-paths` | what release 1.2's ECO changed, the ring-input hold, the Liberty against the block, and the worst paths through the new gate |
 | `make eco2-route-check-fails` | the stage's routing check on its routed database with a wire placed too close to the new net, which it must find |
-| `make eco2-route-check-corner`, `make eco2-cap-round-probe` | the stage's routing rounds on a probe start with a held wire's corner 8 nm past a line end of the new net: round 1 must find the corner, and its cap must clear it (about 9 minutes each) |
+| `make eco2-route-check-corner`, `make eco2-cap-round-probe` | the stage's routing rounds on a probe start with a held wire's corner 8 nm past a line end of the new net: round 1 must find the corner, and its cap must clear it (one run of the probe, about 9 minutes, serves both when made in one call; `make -k` runs the second if the first fails) |
 | `make eco2-bench`, `make eco2-scripts` | lock, design and bench of band_detector_eco2 (part of `make test`), and the project's scripts on release 1.2's final database |
 | `make mutant-traces` | the mutant survivors built by hand, with their port values compared with the design's at every clock edge of the twelve runs |
 
