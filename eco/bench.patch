@@ -7,16 +7,16 @@
  #
  # usage: scripts/bench/soak.sh PROGRAM OUT FIRST LAST [JOBS]
  #
-@@ -17,7 +17,7 @@
- first=$3
+@@ -19,7 +19,7 @@
  last=$4
  jobs=${5:-8}
+ period=${PERIOD_NS:-1}
 -runs="workload partial idle ring bands tracker override errors gaps core_reset ring_reset both_resets"
 +runs="workload partial idle ring bands tracker override errors gaps core_reset ring_reset both_resets tracker_two_writes"
  root=$(cd "$(dirname "$0")/../.." && pwd)
  
  [ -x "$program" ] || { echo "no bench at $program"; exit 2; }
-@@ -47,7 +47,7 @@
+@@ -49,7 +49,7 @@
    done
  done | xargs -P "$jobs" -L 1 bash -c 'one "$0" "$1"' > "$out/results.txt"
  
@@ -241,7 +241,7 @@
 +          align_ring();
 +          sampled = $realtime + 2.5 * RING_PERIOD;
 +          ring.write(7'h09, 8'($urandom));
-+          while ($realtime < sampled + 2 * RING_PERIOD + 5 * CORE_PERIOD) begin
++          while ($realtime < sampled + 2 * RING_PERIOD + 5 * core_period) begin
 +            core_cycles(1);
 +          end
 +          model.config_arrived();
@@ -253,7 +253,7 @@
 +      frame.cut_row = 0;
 +      frame.cut_beat = 16;
 +      play(frame, null, -1, start_b);
-+      expect_scene(luma_start_cycle == start_b && sampled >= real'(start_b) * CORE_PERIOD && !model.core_config().detector_enable,
++      expect_scene(luma_start_cycle == start_b && sampled >= real'(start_b) * core_period && !model.core_config().detector_enable,
 +                   "frame B with the detector off, the set for C sampled after its tuser");
 +
 +      frame = new_frame(luma_frame + 1, beats, 40);
@@ -300,7 +300,7 @@
        drain();
 --- a/tb/tb.mk
 +++ b/tb/tb.mk
-@@ -18,7 +18,8 @@
+@@ -21,7 +21,8 @@
  MAKE_FLAGS := OPT_FAST=-O1 OPT_GLOBAL=-O1
  RUN_ARGS ?=
  
@@ -310,7 +310,7 @@
  
  # a run passes when its last line is BENCH PASS and it printed no error
  bench: $(addprefix run-,$(RUNS))
-@@ -42,9 +43,10 @@
+@@ -45,9 +46,10 @@
  
  # runs that fail on the design, each a miss listed in signoff/pending, and
  # kept out of sign-off's runs until the design is fixed
@@ -320,9 +320,9 @@
  bench-misses: $(PROGRAM)
 +	@if [ -z "$(strip $(MISSES))" ]; then echo "no bench run is listed as failing on the design"; fi
  	@cd $(ROOT) && failed=0; for run in $(MISSES); do \
- 	  timeout 600 $(PROGRAM) +test=$$run $(RUN_ARGS) +period_ns=1 > $(BUILD)/run.$$run.log 2>&1; \
+ 	  timeout 600 $(PROGRAM) +test=$$run $(RUN_ARGS) +period_ns=$(PERIOD_NS) > $(BUILD)/run.$$run.log 2>&1; \
  	  last=$$(grep -v '^FIGURE \|^- \|^\s*$$' $(BUILD)/run.$$run.log | tail -n 1); \
-@@ -72,6 +74,68 @@
+@@ -75,6 +77,68 @@
  	  echo "tracker run did not fail at block row 4 of frame 9 on the broken copy"; exit 1; \
  	fi
  
@@ -337,12 +337,12 @@
 +	sed -i 's/assign finder_hold = search_busy | count_pending;/assign finder_hold = search_busy;/' $(TWO_WRITES_RTL)/rtl/band_detector.sv
 +	grep -q 'assign finder_hold = search_busy;' $(TWO_WRITES_RTL)/rtl/band_detector.sv
 +	$(MAKE) -f $(ROOT)/tb/tb.mk build BUILD=$(TWO_WRITES_RTL) RTL_DIR=$(TWO_WRITES_RTL)/rtl
-+	-cd $(ROOT) && timeout 600 $(TWO_WRITES_RTL)/obj/Vband_detector_tb +test=tracker_two_writes +period_ns=1 > $(TWO_WRITES_RTL)/run.log 2>&1
++	-cd $(ROOT) && timeout 600 $(TWO_WRITES_RTL)/obj/Vband_detector_tb +test=tracker_two_writes +period_ns=$(PERIOD_NS) > $(TWO_WRITES_RTL)/run.log 2>&1
 +	rm -rf $(TWO_WRITES_BENCH) && mkdir -p $(TWO_WRITES_BENCH) && cp -r $(ROOT)/tb $(TWO_WRITES_BENCH)/tb
 +	sed -i 's/two_writes_frame(beats, first_row, step == 1)/two_writes_frame(beats, first_row, 1'"'"'b0)/' $(TWO_WRITES_BENCH)/tb/band_test_pkg.sv
 +	! grep -q 'first_row, step == 1' $(TWO_WRITES_BENCH)/tb/band_test_pkg.sv
 +	$(MAKE) -f $(ROOT)/tb/tb.mk build BUILD=$(TWO_WRITES_BENCH) BENCH="$(subst $(ROOT)/tb/,$(TWO_WRITES_BENCH)/tb/,$(BENCH))"
-+	-cd $(ROOT) && timeout 600 $(TWO_WRITES_BENCH)/obj/Vband_detector_tb +test=tracker_two_writes +period_ns=1 > $(TWO_WRITES_BENCH)/run.log 2>&1
++	-cd $(ROOT) && timeout 600 $(TWO_WRITES_BENCH)/obj/Vband_detector_tb +test=tracker_two_writes +period_ns=$(PERIOD_NS) > $(TWO_WRITES_BENCH)/run.log 2>&1
 +	@status=0; \
 +	if grep -q 'read 0x83, expected 0xb' $(TWO_WRITES_RTL)/run.log && ! grep -q '^BENCH PASS' $(TWO_WRITES_RTL)/run.log; then \
 +	  echo "tracker_two_writes fails on the copy without the hold, as it must"; \
@@ -368,12 +368,12 @@
 +	sed -i 's/(update_pending \&\& search_busy)/(!update_pending \&\& search_busy)/' $(THREE_ENDS_RTL)/rtl/band_tracker.sv
 +	grep -q '(!update_pending && search_busy)' $(THREE_ENDS_RTL)/rtl/band_tracker.sv
 +	$(MAKE) -f $(ROOT)/tb/tb.mk build BUILD=$(THREE_ENDS_RTL) RTL_DIR=$(THREE_ENDS_RTL)/rtl
-+	-cd $(ROOT) && timeout 600 $(THREE_ENDS_RTL)/obj/Vband_detector_tb +test=tracker +period_ns=1 > $(THREE_ENDS_RTL)/run.log 2>&1
++	-cd $(ROOT) && timeout 600 $(THREE_ENDS_RTL)/obj/Vband_detector_tb +test=tracker +period_ns=$(PERIOD_NS) > $(THREE_ENDS_RTL)/run.log 2>&1
 +	rm -rf $(THREE_ENDS_BENCH) && mkdir -p $(THREE_ENDS_BENCH) && cp -r $(ROOT)/tb $(THREE_ENDS_BENCH)/tb
 +	sed -i 's/play(frame, null, -1, reference + delay - 24);/play(frame, null, -1, reference + delay - 48);/' $(THREE_ENDS_BENCH)/tb/band_test_pkg.sv
 +	grep -q 'reference + delay - 48);' $(THREE_ENDS_BENCH)/tb/band_test_pkg.sv
 +	$(MAKE) -f $(ROOT)/tb/tb.mk build BUILD=$(THREE_ENDS_BENCH) BENCH="$(subst $(ROOT)/tb/,$(THREE_ENDS_BENCH)/tb/,$(BENCH))"
-+	-cd $(ROOT) && timeout 600 $(THREE_ENDS_BENCH)/obj/Vband_detector_tb +test=tracker_two_writes +period_ns=1 > $(THREE_ENDS_BENCH)/run.log 2>&1
++	-cd $(ROOT) && timeout 600 $(THREE_ENDS_BENCH)/obj/Vband_detector_tb +test=tracker_two_writes +period_ns=$(PERIOD_NS) > $(THREE_ENDS_BENCH)/run.log 2>&1
 +	@status=0; \
 +	if grep -q "ring byte 2 of run '{'h0, 'h20, 'h[0-9a-f]*}: read 0x18, expected 0x0" $(THREE_ENDS_RTL)/run.log && ! grep -q '^BENCH PASS' $(THREE_ENDS_RTL)/run.log; then \
 +	  echo "the tracker run fails on the copy with the late table write, as it must"; \
@@ -388,12 +388,12 @@
 +	fi; \
 +	exit $$status
 +
- # The bench runs core_clk at its own fixed period, so a run given another
- # period must fail at once instead of running at the wrong one.
- bench-period-fails: $(PROGRAM)
-@@ -82,8 +146,8 @@
- 	  echo "a run given a period of 2 ns did not fail"; exit 1; \
- 	fi
+ # A period that is no whole number of ps can't be kept at the bench's 1 ps
+ # precision, and one outside the core clock's generators can't be made, so a
+ # run given either must fail at once instead of drifting.
+@@ -94,8 +158,8 @@
+ 	fi; \
+ 	exit $$status
  
 -# The twelve runs from seeds 1 to SOAK_SEEDS, SOAK_JOBS at a time
 -# (scripts/bench/soak.sh). The landing checks run seed 1 alone.

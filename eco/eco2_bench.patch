@@ -8,10 +8,10 @@
  #
  # usage: scripts/bench/soak.sh PROGRAM OUT FIRST LAST [JOBS]
  #
-@@ -17,7 +18,7 @@
- first=$3
+@@ -19,7 +20,7 @@
  last=$4
  jobs=${5:-8}
+ period=${PERIOD_NS:-1}
 -runs="workload partial idle ring bands tracker override errors gaps core_reset ring_reset both_resets tracker_two_writes"
 +runs="workload partial idle ring bands tracker override errors gaps core_reset ring_reset both_resets tracker_two_writes tracker_three_ends"
  root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -189,9 +189,9 @@
 +            expect_scene(!ring.locked, "ring free for the change of kind");
 +            align_ring();
 +            sampled = $realtime + 2.5 * RING_PERIOD;
-+            expect_scene(sampled >= real'(previous_start) * CORE_PERIOD, "change of kind sampled after the tuser before it");
++            expect_scene(sampled >= real'(previous_start) * core_period, "change of kind sampled after the tuser before it");
 +            ring.write(7'h09, 8'($urandom));
-+            while ($realtime < sampled + 2 * RING_PERIOD + 5 * CORE_PERIOD) begin
++            while ($realtime < sampled + 2 * RING_PERIOD + 5 * core_period) begin
 +              core_cycles(1);
 +            end
 +            model.config_arrived();
@@ -330,7 +330,7 @@
        drain();
        closing_frame();
      endtask
---- a/tb/fold_check.sv
+--- /dev/null
 +++ b/tb/fold_check.sv
 @@ -0,0 +1,41 @@
 +module fold_check (
@@ -387,8 +387,8 @@
 +CHECKS := $(ROOT)/tb/fold_check.sv
  RUNS := workload partial idle ring bands tracker override errors gaps core_reset ring_reset both_resets
  
- BUILD_JOBS ?= 3
-@@ -19,7 +24,7 @@
+ # core period of the runs, the design's first clock unless given
+@@ -22,7 +27,7 @@
  RUN_ARGS ?=
  
  .PHONY: bench bench-misses build bench-ranges-fails bench-two-writes-fails bench-three-ends-fails \
@@ -397,7 +397,7 @@
  
  # a run passes when its last line is BENCH PASS and it printed no error
  bench: $(addprefix run-,$(RUNS))
-@@ -33,27 +38,40 @@
+@@ -36,27 +41,40 @@
  
  build: $(PROGRAM)
  
@@ -409,7 +409,7 @@
  	  || { tail -n 30 $(BUILD)/build.log; exit 1; }
  
  $(addprefix run-,$(RUNS)): run-%: $(PROGRAM)
- 	-cd $(ROOT) && timeout 600 $(PROGRAM) +test=$* $(RUN_ARGS) +period_ns=1 > $(BUILD)/run.$*.log 2>&1
+ 	-cd $(ROOT) && timeout 600 $(PROGRAM) +test=$* $(RUN_ARGS) +period_ns=$(PERIOD_NS) > $(BUILD)/run.$*.log 2>&1
  
 -# runs that fail on the design, each a miss listed in signoff/pending, and
 -# kept out of sign-off's runs until the design is fixed
@@ -424,7 +424,7 @@
  	@if [ -z "$(strip $(MISSES))" ]; then echo "no bench run is listed as failing on the design"; fi
 -	@cd $(ROOT) && failed=0; for run in $(MISSES); do \
 +	@cd $(ROOT) && failed=0; for run in $(EXTRA_RUNS); do \
- 	  timeout 600 $(PROGRAM) +test=$$run $(RUN_ARGS) +period_ns=1 > $(BUILD)/run.$$run.log 2>&1; \
+ 	  timeout 600 $(PROGRAM) +test=$$run $(RUN_ARGS) +period_ns=$(PERIOD_NS) > $(BUILD)/run.$$run.log 2>&1; \
  	  last=$$(grep -v '^FIGURE \|^- \|^\s*$$' $(BUILD)/run.$$run.log | tail -n 1); \
  	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $(BUILD)/run.$$run.log; then \
 -	    echo "$$run pass"; \
@@ -446,7 +446,7 @@
  	  fi; \
  	done; exit $$failed
  
-@@ -104,17 +122,20 @@
+@@ -107,17 +125,20 @@
  	fi; \
  	exit $$status
  
@@ -471,17 +471,17 @@
 +	  $(THREE_ENDS_RTL)/rtl/band_finder.sv
 +	grep -q 'pending_enabled <= frame_enabled;' $(THREE_ENDS_RTL)/rtl/band_finder.sv
  	$(MAKE) -f $(ROOT)/tb/tb.mk build BUILD=$(THREE_ENDS_RTL) RTL_DIR=$(THREE_ENDS_RTL)/rtl
- 	-cd $(ROOT) && timeout 600 $(THREE_ENDS_RTL)/obj/Vband_detector_tb +test=tracker +period_ns=1 > $(THREE_ENDS_RTL)/run.log 2>&1
+ 	-cd $(ROOT) && timeout 600 $(THREE_ENDS_RTL)/obj/Vband_detector_tb +test=tracker +period_ns=$(PERIOD_NS) > $(THREE_ENDS_RTL)/run.log 2>&1
  	rm -rf $(THREE_ENDS_BENCH) && mkdir -p $(THREE_ENDS_BENCH) && cp -r $(ROOT)/tb $(THREE_ENDS_BENCH)/tb
-@@ -122,11 +143,16 @@
+@@ -125,11 +146,16 @@
  	grep -q 'reference + delay - 48);' $(THREE_ENDS_BENCH)/tb/band_test_pkg.sv
  	$(MAKE) -f $(ROOT)/tb/tb.mk build BUILD=$(THREE_ENDS_BENCH) BENCH="$(subst $(ROOT)/tb/,$(THREE_ENDS_BENCH)/tb/,$(BENCH))"
- 	-cd $(ROOT) && timeout 600 $(THREE_ENDS_BENCH)/obj/Vband_detector_tb +test=tracker_two_writes +period_ns=1 > $(THREE_ENDS_BENCH)/run.log 2>&1
+ 	-cd $(ROOT) && timeout 600 $(THREE_ENDS_BENCH)/obj/Vband_detector_tb +test=tracker_two_writes +period_ns=$(PERIOD_NS) > $(THREE_ENDS_BENCH)/run.log 2>&1
 +	rm -rf $(FOLD_KINDS_BENCH) && mkdir -p $(FOLD_KINDS_BENCH) && cp -r $(ROOT)/tb $(FOLD_KINDS_BENCH)/tb
 +	sed -i 's/config_set.detector_enable = kinds\[0\] == "E";/config_set.detector_enable = 1'"'"'b1;/' $(FOLD_KINDS_BENCH)/tb/band_test_pkg.sv
 +	! grep -q 'kinds\[0\] == "E";' $(FOLD_KINDS_BENCH)/tb/band_test_pkg.sv
 +	$(MAKE) -f $(ROOT)/tb/tb.mk build BUILD=$(FOLD_KINDS_BENCH) BENCH="$(subst $(ROOT)/tb/,$(FOLD_KINDS_BENCH)/tb/,$(BENCH))"
-+	-cd $(ROOT) && timeout 600 $(FOLD_KINDS_BENCH)/obj/Vband_detector_tb +test=tracker_three_ends +period_ns=1 > $(FOLD_KINDS_BENCH)/run.log 2>&1
++	-cd $(ROOT) && timeout 600 $(FOLD_KINDS_BENCH)/obj/Vband_detector_tb +test=tracker_three_ends +period_ns=$(PERIOD_NS) > $(FOLD_KINDS_BENCH)/run.log 2>&1
  	@status=0; \
  	if grep -q "ring byte 2 of run '{'h0, 'h20, 'h[0-9a-f]*}: read 0x18, expected 0x0" $(THREE_ENDS_RTL)/run.log && ! grep -q '^BENCH PASS' $(THREE_ENDS_RTL)/run.log; then \
 -	  echo "the tracker run fails on the copy with the late table write, as it must"; \
@@ -492,7 +492,7 @@
  	fi; \
  	if grep -q 'scene did not reach its case: set with the detector on held by the core before the tuser of C' $(THREE_ENDS_BENCH)/run.log \
  	    && ! grep -q '^BENCH PASS' $(THREE_ENDS_BENCH)/run.log; then \
-@@ -134,8 +160,37 @@
+@@ -137,8 +163,37 @@
  	else \
  	  echo "the scene check did not fail on the bench copy that starts frame C early"; status=1; \
  	fi; \
@@ -519,7 +519,7 @@
 +	grep -q 'if (!search_busy && write_wait\[9\]) begin' $(FOLD_RTL)/rtl/band_finder.sv
 +	grep -q 'write_wait <= (state == WRITE)' $(FOLD_RTL)/rtl/band_finder.sv
 +	$(MAKE) -f $(ROOT)/tb/tb.mk build BUILD=$(FOLD_RTL) RTL_DIR=$(FOLD_RTL)/rtl
-+	-cd $(ROOT) && timeout 600 $(FOLD_RTL)/obj/Vband_detector_tb +test=tracker_three_ends +verilator+error+limit+100000 +period_ns=1 \
++	-cd $(ROOT) && timeout 600 $(FOLD_RTL)/obj/Vband_detector_tb +test=tracker_three_ends +verilator+error+limit+100000 +period_ns=$(PERIOD_NS) \
 +	  > $(FOLD_RTL)/run.log 2>&1
 +	@if grep -q 'frame end folded into a waiting one after [1-9][0-9]* complete lines' $(FOLD_RTL)/run.log && ! grep -q '^BENCH PASS' $(FOLD_RTL)/run.log; then \
 +	  echo "the fold check fires on the copy with the late table write, as it must"; \
@@ -527,12 +527,12 @@
 +	  echo "the fold check did not fire on the copy with the late table write"; exit 1; \
 +	fi
 +
- # The bench runs core_clk at its own fixed period, so a run given another
- # period must fail at once instead of running at the wrong one.
- bench-period-fails: $(PROGRAM)
-@@ -146,8 +201,9 @@
- 	  echo "a run given a period of 2 ns did not fail"; exit 1; \
- 	fi
+ # A period that is no whole number of ps can't be kept at the bench's 1 ps
+ # precision, and one outside the core clock's generators can't be made, so a
+ # run given either must fail at once instead of drifting.
+@@ -158,8 +213,9 @@
+ 	fi; \
+ 	exit $$status
  
 -# The twelve runs and tracker_two_writes from seeds 1 to SOAK_SEEDS, SOAK_JOBS
 -# at a time (scripts/bench/soak.sh). The landing checks run seed 1 alone.

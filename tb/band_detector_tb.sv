@@ -95,16 +95,32 @@ module band_detector_tb;
     .scan_out       (scan_out)
   );
 
-  // core clock at the bench's own period, which the one given must match, ring clock at a random phase
+  // core clock at the period given, falling at whole periods; ring clock at a random phase
   initial begin
-    real period_ns;
-    if ($value$plusargs("period_ns=%f", period_ns) && (period_ns < 0.999 * CORE_PERIOD || period_ns > 1.001 * CORE_PERIOD)) begin
-      $display("BENCH FAIL core_clk runs at %.3f ns, not at the %.3f ns given", CORE_PERIOD, period_ns);
+    if (!period_valid()) begin
+      $display("BENCH FAIL core period of %.6f ns is not a whole number of ps from %0d to %0d",
+               core_given, 2 * SHORTEST_HALF_PS, 2 * LONGEST_HALF_PS + 1);
       $finish;
     end
-    forever begin
-      #(CORE_PERIOD / 2.0);
-      core_clk = ~core_clk;
+  end
+
+  // One generator for each low phase in ps, of which only the matching one
+  // runs, so that each edge comes from a single constant delay. Any delay
+  // that is not a constant slows the whole bench down (see wait_ps).
+  for (genvar half = SHORTEST_HALF_PS; half <= LONGEST_HALF_PS; half++) begin : g_core_clock
+    initial begin
+      if (period_valid() && core_low_ps == half) begin
+        forever begin
+          #(half / 1000.0);
+          core_clk = 1'b1;
+          if (core_ps > 2 * half) begin
+            #((half + 1) / 1000.0);
+          end else begin
+            #(half / 1000.0);
+          end
+          core_clk = 1'b0;
+        end
+      end
     end
   end
 
@@ -134,7 +150,7 @@ module band_detector_tb;
 
   initial begin
     band_test test;
-    int       limit_us;
+    longint   limit_cycles;
 
     // both resets from time zero
     core_rst_n = 1'b0;
@@ -150,11 +166,11 @@ module band_detector_tb;
     monitor = new();
     test = new(video_driver, vector_driver, ring_driver, monitor);
 
-    limit_us = test_name == "workload" ? 30000 : 12000;
+    limit_cycles = test_name == "workload" ? 30000000 : 12000000;
     fork
       begin
-        repeat (limit_us) #1000.0;
-        fail($sformatf("watchdog: no verdict after %0d us", limit_us));
+        wait_cycles(limit_cycles);
+        fail($sformatf("watchdog: no verdict after %0d cycles", limit_cycles));
         $display("BENCH FAIL watchdog");
         $finish;
       end

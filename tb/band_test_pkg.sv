@@ -30,7 +30,7 @@ package band_test_pkg;
     // resets, each asserted and released away from the rising edge
     task core_reset_assert();
       align_core();
-      wait_ps($urandom_range(400));
+      wait_ps($urandom_range(core_offset_ps));
       core_rst_n = 1'b0;
     endtask
 
@@ -89,14 +89,14 @@ package band_test_pkg;
     task wait_luma(int frame_id, int row);
       core_cycles(1);
       while (!(luma_frame > frame_id || luma_frame == frame_id && luma_row >= row)) begin
-        #(16 * CORE_PERIOD);
+        wait_span(16 * core_ps);
       end
     endtask
 
     task wait_row_zero();
       core_cycles(1);
       while (!(luma_open && luma_row == 0 && core_cycle > luma_start_cycle)) begin
-        #(CORE_PERIOD);
+        wait_span(core_ps);
       end
     endtask
 
@@ -165,7 +165,7 @@ package band_test_pkg;
       while (core_rst_n !== 1'b1 || ring_rst_n !== 1'b1 || core_cycle + 1 < core_accept_from) begin
         align_core();
       end
-      core_cycles(TRANSFER_SETTLE);
+      core_cycles(transfer_settle);
       if (ring_was_reset) begin
         model.snapshot_arrived();
       end
@@ -179,11 +179,11 @@ package band_test_pkg;
       sweeps_open++;
       frame_start_hold++;
       core_cycles(2);
-      if (core_cycle < luma_start_cycle + TRANSFER_SETTLE) begin
-        core_cycles(int'(luma_start_cycle + TRANSFER_SETTLE - core_cycle));
+      if (core_cycle < luma_start_cycle + transfer_settle) begin
+        core_cycles(int'(luma_start_cycle + transfer_settle - core_cycle));
       end
-      if (core_cycle < monitor.release_cycle + TRANSFER_SETTLE) begin
-        core_cycles(int'(monitor.release_cycle + TRANSFER_SETTLE - core_cycle));
+      if (core_cycle < monitor.release_cycle + transfer_settle) begin
+        core_cycles(int'(monitor.release_cycle + transfer_settle - core_cycle));
       end
       for (int address = 'h15; address >= 'h10; address--) begin
         ring.read(7'(address), value);
@@ -1220,10 +1220,10 @@ package band_test_pkg;
     // a core reset at a given number of ring cycles after start, at a random core cycle within it
     task core_reset_at(longint start, int cycles);
       ring_cycles_after(start, cycles);
-      core_cycles(int'($urandom_range(9)));
-      wait_ps($urandom_range(400));
+      core_cycles(int'($urandom_range(core_per_ring - 1)));
+      wait_ps($urandom_range(core_offset_ps));
       core_rst_n = 1'b0;
-      #(4 * CORE_PERIOD);
+      wait_span(4 * core_ps);
       core_reset_release();
     endtask
 
@@ -1487,7 +1487,7 @@ package band_test_pkg;
       fork
         begin
           core_cycles(core_delay);
-          wait_ps($urandom_range(400));
+          wait_ps($urandom_range(core_offset_ps));
           core_rst_n = 1'b0;
           wait_cycles(core_length);
           core_reset_release();
@@ -1584,7 +1584,7 @@ package band_test_pkg;
             ring.write(7'h09, 8'h01);
             begin
               ring_cycles_after(start, 3 + offset / 2);
-              both_at(int'($urandom_range(9)), 0, 40, 4);
+              both_at(int'($urandom_range(core_per_ring - 1)), 0, 40, 4);
             end
           join
         end else begin

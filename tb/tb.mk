@@ -9,6 +9,9 @@ BENCH := $(addprefix $(ROOT)/,$(shell cd $(ROOT) && python3 -c 'import json; pri
 MODELS := $(wildcard $(ROOT)/tb/models/*.sv)
 RUNS := workload partial idle ring bands tracker override errors gaps core_reset ring_reset both_resets
 
+# core period of the runs, the design's first clock unless given
+PERIOD_NS ?= $(shell cd $(ROOT) && python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
 BUILD_JOBS ?= 3
 
 # the same build as sign-off: X starts and assignments random, -O1
@@ -38,7 +41,7 @@ $(PROGRAM): $(RTL) $(BENCH) $(MODELS) $(ROOT)/design.json
 	  || { tail -n 30 $(BUILD)/build.log; exit 1; }
 
 $(addprefix run-,$(RUNS)): run-%: $(PROGRAM)
-	-cd $(ROOT) && timeout 600 $(PROGRAM) +test=$* $(RUN_ARGS) +period_ns=1 > $(BUILD)/run.$*.log 2>&1
+	-cd $(ROOT) && timeout 600 $(PROGRAM) +test=$* $(RUN_ARGS) +period_ns=$(PERIOD_NS) > $(BUILD)/run.$*.log 2>&1
 
 # runs that fail on the design, each a miss listed in signoff/pending, and
 # kept out of sign-off's runs until the design is fixed
@@ -46,7 +49,7 @@ MISSES := tracker_two_writes
 
 bench-misses: $(PROGRAM)
 	@cd $(ROOT) && failed=0; for run in $(MISSES); do \
-	  timeout 600 $(PROGRAM) +test=$$run $(RUN_ARGS) +period_ns=1 > $(BUILD)/run.$$run.log 2>&1; \
+	  timeout 600 $(PROGRAM) +test=$$run $(RUN_ARGS) +period_ns=$(PERIOD_NS) > $(BUILD)/run.$$run.log 2>&1; \
 	  last=$$(grep -v '^FIGURE \|^- \|^\s*$$' $(BUILD)/run.$$run.log | tail -n 1); \
 	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $(BUILD)/run.$$run.log; then \
 	    echo "$$run pass"; \
@@ -65,22 +68,31 @@ bench-ranges-fails:
 	sed -i 's/settle <= {settle\[1:0\], table_update};/settle <= {settle[1:0], !table_update};/' $(BROKEN)/rtl/vector_override.sv
 	grep -q '!table_update}' $(BROKEN)/rtl/vector_override.sv
 	$(MAKE) -f $(ROOT)/tb/tb.mk build BUILD=$(BROKEN) RTL_DIR=$(BROKEN)/rtl
-	-cd $(ROOT) && timeout 600 $(BROKEN)/obj/Vband_detector_tb +test=tracker +period_ns=1 > $(BROKEN)/run.tracker.log 2>&1
+	-cd $(ROOT) && timeout 600 $(BROKEN)/obj/Vband_detector_tb +test=tracker +period_ns=$(PERIOD_NS) > $(BROKEN)/run.tracker.log 2>&1
 	@if grep -q 'field of frame 9, block row 4' $(BROKEN)/run.tracker.log; then \
 	  echo "tracker run fails on the broken copy, as it must"; \
 	else \
 	  echo "tracker run did not fail at block row 4 of frame 9 on the broken copy"; exit 1; \
 	fi
 
-# The bench runs core_clk at its own fixed period, so a run given another
-# period must fail at once instead of running at the wrong one.
+# A period that is no whole number of ps can't be kept at the bench's 1 ps
+# precision, and one outside the core clock's generators can't be made, so a
+# run given either must fail at once instead of drifting.
 bench-period-fails: $(PROGRAM)
-	-cd $(ROOT) && timeout 60 $(PROGRAM) +test=idle +period_ns=2 > $(BUILD)/run.period.log 2>&1
-	@if grep -q '^BENCH FAIL core_clk runs at 1.000 ns' $(BUILD)/run.period.log && ! grep -q '^BENCH PASS' $(BUILD)/run.period.log; then \
-	  echo "a run given a period of 2 ns fails, as it must"; \
+	-cd $(ROOT) && timeout 60 $(PROGRAM) +test=idle +period_ns=0.9095 > $(BUILD)/run.period.log 2>&1
+	-cd $(ROOT) && timeout 60 $(PROGRAM) +test=idle +period_ns=3 > $(BUILD)/run.period_range.log 2>&1
+	@status=0; \
+	if grep -q '^BENCH FAIL core period of 0.909500 ns is not a whole number of ps' $(BUILD)/run.period.log && ! grep -q '^BENCH PASS' $(BUILD)/run.period.log; then \
+	  echo "a run given a period of 0.9095 ns fails, as it must"; \
 	else \
-	  echo "a run given a period of 2 ns did not fail"; exit 1; \
-	fi
+	  echo "a run given a period of 0.9095 ns did not fail"; status=1; \
+	fi; \
+	if grep -q '^BENCH FAIL core period of 3.000000 ns is not a whole number of ps from 500 to 2001' $(BUILD)/run.period_range.log && ! grep -q '^BENCH PASS' $(BUILD)/run.period_range.log; then \
+	  echo "a run given a period of 3 ns fails, as it must"; \
+	else \
+	  echo "a run given a period of 3 ns did not fail"; status=1; \
+	fi; \
+	exit $$status
 
 # The twelve runs from seeds 1 to SOAK_SEEDS, SOAK_JOBS at a time
 # (scripts/bench/soak.sh). The landing checks run seed 1 alone.
@@ -88,7 +100,7 @@ SOAK_SEEDS ?= 100
 SOAK_JOBS ?= 8
 
 bench-soak: $(PROGRAM)
-	bash $(ROOT)/scripts/bench/soak.sh $(PROGRAM) $(BUILD)/soak 1 $(SOAK_SEEDS) $(SOAK_JOBS)
+	PERIOD_NS=$(PERIOD_NS) bash $(ROOT)/scripts/bench/soak.sh $(PROGRAM) $(BUILD)/soak 1 $(SOAK_SEEDS) $(SOAK_JOBS)
 
 # The soak must fail (exit 1) on a copy of the RTL whose edge unit never
 # passes a beat on (beat_valid stuck at 0).
@@ -99,7 +111,7 @@ bench-soak-fails:
 	sed -i 's/assign beat_valid = stage6_valid \& stage6_flags.keep;/assign beat_valid = 1'"'"'b0;/' $(SOAK_BROKEN)/rtl/edge_unit.sv
 	grep -q "assign beat_valid = 1'b0;" $(SOAK_BROKEN)/rtl/edge_unit.sv
 	$(MAKE) -f $(ROOT)/tb/tb.mk build BUILD=$(SOAK_BROKEN) RTL_DIR=$(SOAK_BROKEN)/rtl
-	@status=0; bash $(ROOT)/scripts/bench/soak.sh $(SOAK_BROKEN)/obj/Vband_detector_tb $(SOAK_BROKEN)/soak 1 2 $(SOAK_JOBS) || status=$$?; \
+	@status=0; PERIOD_NS=$(PERIOD_NS) bash $(ROOT)/scripts/bench/soak.sh $(SOAK_BROKEN)/obj/Vband_detector_tb $(SOAK_BROKEN)/soak 1 2 $(SOAK_JOBS) || status=$$?; \
 	if [ $$status -eq 1 ]; then \
 	  echo "the soak fails on the broken copy, as it must"; \
 	else \

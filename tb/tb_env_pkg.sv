@@ -8,16 +8,47 @@ package tb_env_pkg;
   // vector timing rule after a band's last beat
   localparam int VECTOR_HOLDOFF = 2500;
 
-  // settle time for a transfer between the clocks, in core cycles (60 ring cycles)
-  localparam int TRANSFER_SETTLE = 600;
-
   band_model model;
   string     test_name;
 
   // clocks: core_clk falls at whole periods, ring_clk falls at ring_phase plus whole periods
-  localparam real CORE_PERIOD = 1.0;
   localparam real RING_PERIOD = 10.0;
+  localparam longint RING_PS = 10000;
   real ring_phase;
+
+  // core period from +period_ns (1.0 ns when none is given), read before any process starts
+  function automatic real period_given();
+    real period_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.0;
+    end
+    return period_ns;
+  endfunction
+
+  real    core_given = period_given();
+  longint core_ps = longint'(core_given * 1000.0);
+  real    core_period = real'(core_ps) / 1000.0;
+
+  // an odd period in ps gives core_clk a high phase 1 ps longer than its low phase
+  longint core_low_ps = core_ps / 2;
+
+  // latest start of a reset or a drive after a falling edge, 40% of the cycle
+  int core_offset_ps = int'(core_ps * 2 / 5);
+
+  // whole core cycles in one ring cycle
+  int core_per_ring = int'(RING_PS / core_ps);
+
+  // settle time for a transfer between the clocks, 60 ring cycles in whole core cycles
+  int transfer_settle = int'((60 * RING_PS + core_ps - 1) / core_ps);
+
+  // the core clock's generators cover low phases from 250 to 1,000 ps
+  localparam int SHORTEST_HALF_PS = 250;
+  localparam int LONGEST_HALF_PS = 1000;
+
+  function automatic bit period_valid();
+    return core_low_ps >= SHORTEST_HALF_PS && core_low_ps <= LONGEST_HALF_PS &&
+           core_given * 1000.0 - real'(core_ps) < 1.0e-6 && core_given * 1000.0 - real'(core_ps) > -1.0e-6;
+  endfunction
 
   // bench side of the input ports
   logic [31:0] video_tdata;
@@ -105,11 +136,12 @@ package tb_env_pkg;
     end
   endfunction
 
-  // Every delay is a constant, and a wait of variable length is made of them.
-  // A single delay of variable length makes Verilator schedule the design for
-  // a possible #0, which halves the speed of this bench, and sign-off builds it
-  // without --no-sched-zero-delay. The longest step comes last, so that waits
-  // that end together resume in the order that single delays gave.
+  // Every delay is a constant, and a wait of any other length is made of
+  // them. A delay that Verilator can't see to be nonzero makes it schedule
+  // the whole design for a #0, which halves the speed of this bench, and
+  // sign-off builds it without --no-sched-zero-delay. The longest step comes
+  // last, so that waits that end together resume in the order that single
+  // delays gave.
   task automatic wait_ps(longint ps);
     repeat (ps % 10) #0.001;
     repeat (ps / 10 % 10) #0.01;
@@ -118,23 +150,47 @@ package tb_env_pkg;
     repeat (ps / 10000) #10.0;
   endtask
 
+  // spans of the core period: the part under 1 ns in binary steps, then whole ns
+  task automatic wait_span(longint ps);
+    longint fraction;
+    longint whole;
+    fraction = ps % 1000;
+    whole = ps / 1000;
+    if (fraction[0]) #0.001;
+    if (fraction[1]) #0.002;
+    if (fraction[2]) #0.004;
+    if (fraction[3]) #0.008;
+    if (fraction[4]) #0.016;
+    if (fraction[5]) #0.032;
+    if (fraction[6]) #0.064;
+    if (fraction[7]) #0.128;
+    if (fraction[8]) #0.256;
+    if (fraction[9]) #0.512;
+    if (whole[0]) #1.0;
+    if (whole[1]) #2.0;
+    if (whole[2]) #4.0;
+    if (whole[3]) #8.0;
+    if (whole[4]) #16.0;
+    if (whole[5]) #32.0;
+    if (whole[6]) #64.0;
+    if (whole[7]) #128.0;
+    repeat (whole / 256) #256.0;
+  endtask
+
   task automatic wait_cycles(longint cycles);
-    if (cycles[0]) #(CORE_PERIOD);
-    if (cycles[1]) #(2 * CORE_PERIOD);
-    if (cycles[2]) #(4 * CORE_PERIOD);
-    if (cycles[3]) #(8 * CORE_PERIOD);
-    if (cycles[4]) #(16 * CORE_PERIOD);
-    if (cycles[5]) #(32 * CORE_PERIOD);
-    if (cycles[6]) #(64 * CORE_PERIOD);
-    if (cycles[7]) #(128 * CORE_PERIOD);
-    repeat (cycles / 256) #(256 * CORE_PERIOD);
+    wait_span(cycles * core_ps);
   endtask
 
   // waits in classes are delays, because an edge or event wait there is polled at every evaluation
+  // In whole ps, since a period such as 0.909 ns has no exact binary
+  // fraction. $realtime goes through a real variable, because Verilator
+  // reads it as whole ns inside an integer cast.
   task automatic align_core();
-    real now;
-    now = $realtime;
-    wait_ps(longint'((($floor(now / CORE_PERIOD) + 1.0) * CORE_PERIOD - now) * 1000.0));
+    real    now_ns;
+    longint now;
+    now_ns = $realtime;
+    now = longint'(now_ns * 1000.0);
+    wait_ps((now / core_ps + 1) * core_ps - now);
   endtask
 
   task automatic align_ring(bit rising = 1'b0);

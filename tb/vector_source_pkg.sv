@@ -41,7 +41,7 @@ package vector_source_pkg;
       mv_tlast = last;
       mv_tdata = data;
       vector_tag = tag;
-      #(CORE_PERIOD);
+      wait_span(core_ps);
     endtask
 
     // a row ends, or never comes because the frame was sent without it or a core reset cut it

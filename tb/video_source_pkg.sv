@@ -53,7 +53,7 @@ package video_source_pkg;
     task send_frame(video_frame frame, bit with_tuser = 1'b1, bit wait_hold = 1'b1, longint start_cycle = 0);
       start(frame, with_tuser, wait_hold, start_cycle);
       while (state != VIDEO_IDLE) begin
-        #(8 * CORE_PERIOD);
+        wait_span(8 * core_ps);
       end
     endtask
 

@@ -9,7 +9,8 @@
 # tb/tb.mk: its last line is BENCH PASS and it printed no BENCH FAIL or
 # %Error. The log of a failed run is kept in OUT/logs; OUT/results.txt has a
 # line per run. The script prints the count of passes and failures by run
-# and exits 1 if any run failed, 2 if it could not run.
+# and exits 1 if any run failed, 2 if it could not run. The runs take the
+# core period from PERIOD_NS, 1 ns when it is not set.
 set -uo pipefail
 
 program=$1
@@ -17,6 +18,7 @@ out=$2
 first=$3
 last=$4
 jobs=${5:-8}
+period=${PERIOD_NS:-1}
 runs="workload partial idle ring bands tracker override errors gaps core_reset ring_reset both_resets"
 root=$(cd "$(dirname "$0")/../.." && pwd)
 
@@ -28,7 +30,7 @@ rm -f "$out"/logs/*.log "$out/results.txt"
 one() {
   local seed=$1 run=$2
   local log=$out/logs/$run.$seed.log
-  (cd "$root" && timeout 600 "$program" +verilator+seed+$seed +test=$run +period_ns=1 > "$log" 2>&1)
+  (cd "$root" && timeout 600 "$program" +verilator+seed+$seed +test=$run +period_ns=$period > "$log" 2>&1)
   local last_line
   last_line=$(grep -v '^FIGURE \|^- \|^\s*$' "$log" | tail -n 1)
   if [ "$last_line" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' "$log"; then
@@ -39,7 +41,7 @@ one() {
   fi
 }
 export -f one
-export out root program
+export out root program period
 
 for seed in $(seq "$first" "$last"); do
   for run in $runs; do

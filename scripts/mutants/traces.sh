@@ -29,6 +29,7 @@ shift
 [ $# -gt 0 ] || { echo "usage: $0 OUT MUTANT..."; exit 2; }
 runs="workload partial idle ring bands tracker override errors gaps core_reset ring_reset both_resets"
 jobs=${TRACE_JOBS:-2}
+period=${PERIOD_NS:-1}
 
 mkdir -p "$out"
 out=$(cd "$out" && pwd)
@@ -68,7 +69,7 @@ bench_copy() {
 import sys
 path, test_mode = sys.argv[1], sys.argv[2]
 text = open(path).read()
-anchor = "  // core clock at the bench's own period"
+anchor = "  // core clock at the period given"
 prints = ('  always @(posedge core_clk) $display("PORTS core %0t %h %b %b %b", $time, '
           'm_mv_tdata, m_mv_tvalid, m_mv_tuser, m_mv_tlast);\n'
           '  always @(posedge ring_clk) $display("PORTS ring %0t %h %b", $time, '
@@ -92,7 +93,7 @@ build_and_run() {
   make -s -f $bench/tb/tb.mk build ROOT=$bench BUILD=$build RTL_DIR=$rtl BUILD_JOBS=$jobs \
     || { echo "build of $name failed, see $build/build.log"; exit 2; }
   for run in $runs; do
-    (cd $bench && timeout 600 $build/obj/Vband_detector_tb +test=$run +period_ns=1 > $build/run.$run.log 2>&1) || true
+    (cd $bench && timeout 600 $build/obj/Vband_detector_tb +test=$run +period_ns=$period > $build/run.$run.log 2>&1) || true
     grep '^PORTS ' $build/run.$run.log > $build/ports.$run.txt || true
     [ -s $build/ports.$run.txt ] || { echo "run $run of $name printed no ports"; exit 2; }
   done
