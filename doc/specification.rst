@@ -837,6 +837,14 @@ not part of the three figures. The script lists leakage by Vt, the
 free-running flops and the clock trunk separately, and fails when a ratio is
 over its limit.
 
+The testbench runs core_clk at the period given by +period_ns, 1.0 ns when
+none is given, and derives every edge, wait and time-out from it. Its
+figures are in cycles and do not depend on the period. The power windows
+run at the period of the design's first clock in design.json, and the
+script reads each window's clock period back from its length and cycle
+count and stops when it differs from the configured period by more than
+0.1% (``make power-period-fails``).
+
 .. list-table::
    :header-rows: 1
 
@@ -847,11 +855,11 @@ over its limit.
    * - Full load
      - workload
      - 4K120, four 128-row bands, vector field streaming
-     - 8,333,333 cycles
+     - 8,333,333 ns
    * - Partial load
      - partial
      - 4K60, one 64-row band, vector field streaming at 60 Hz
-     - 16,666,667 cycles
+     - 16,666,667 ns
    * - Idle
      - idle
      - no video, ring quiet
@@ -871,8 +879,9 @@ must see the idle figure fail.
 
 A whole frame is too long to simulate at gate level, so the testbench runs
 shortened frames of full-width lines and the script takes windows of known
-kinds from them. The energy E of each window is read over its length t (a
-cycle is 1 ns). A whole-frame figure is the idle power plus what each kind of
+kinds from them. The energy E of each window is read over its length t in
+ns. A frame's period T_frame depends only on the frame rate, so it is given
+in ns and does not change with the core clock. A whole-frame figure is the idle power plus what each kind of
 window adds above it, weighted by its count n in a real 2,160-row frame::
 
     P  = P_idle + P_net + (1 / T_frame) × sum over kinds of n × ΔE
@@ -881,7 +890,8 @@ window adds above it, weighted by its count n in a real 2,160-row frame::
 Here m is the number of vectors that entered during a window of luma rows,
 because the testbench's vector bursts overlap luma rows. P_net is the
 switching power of the two nets that the clock pins drive directly, from the
-capacitance of their pins at 1 GHz (core_clk) and 100 MHz (ring_clk). The
+capacitance of their pins at core_clk's configured rate (1 GHz in releases
+1.0 to 1.2) and at 100 MHz (ring_clk). The
 timing tool does not count it, since those nets have no driving cell, and it
 is added to all three figures.
 

@@ -1,4 +1,9 @@
 include = "signoff/band_detector_eco2.limits.toml"
+# Survivor 7's set-aside analysis stopped at its limit in every draw (pdr at
+# frame 2 to 8 after 15 s of CPU), so every time-out is raised twentyfold.
+# With 20 and with 100 the analysis still ran under the same 15 s CPU limit
+# (runs/mutant-patience.rst).
+patience = 20
 # the doubly patched copy, written by make eco2-src
 design = "build/eco2/design.json"
 

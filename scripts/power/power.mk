@@ -37,7 +37,7 @@ POWER_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps \
   -Wno-MULTITOP -Wno-SPECIFYIGN --x-initial unique --x-assign unique \
   --trace-saif --trace-underscore -j 3 --prefix Vpower --Mdir $(POWER_DIR)/obj
 
-.PHONY: power power-windows power-fails power-commit-fails power-gate-fails power-compare
+.PHONY: power power-windows power-fails power-period-fails power-commit-fails power-gate-fails power-compare
 
 power: $(POWER_SIM)
 	$(MAKE) --no-print-directory -f $(POWER_MK) -j 3 power-windows
@@ -117,6 +117,26 @@ power-fails: $(POWER_SIM) power-windows
 	  $(POWER_TOOL) $(POWER_SCRIPTS)power.tcl > $(POWER_DIR)/fails/limits.out 2>&1
 	grep -q '^Idle ratio: FAIL, partial-load ratio: FAIL' $(POWER_DIR)/fails/limits.out
 	@echo "power-fails: a short idle stretch, an empty SAIF and limits below the ratios were each rejected"
+
+# The script must stop before its analysis, and write no report, when the
+# bench's clock in the window logs differs from the configured period. The
+# logs of the last run are read against a period 10% longer than theirs.
+POWER_PERIOD_FAILS := $(POWER_DIR)/period-fails
+POWER_PERIOD = $(shell cd $(POWER_ROOT) && python3 -c \
+  'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+POWER_WRONG_PERIOD = $(shell python3 -c 'print(round($(POWER_PERIOD) * 1.1, 4))')
+
+power-period-fails: power-windows
+	rm -rf $(POWER_PERIOD_FAILS)
+	mkdir -p $(POWER_PERIOD_FAILS)
+	cd $(POWER_ROOT) && ! POWER_PERIOD_NS=$(POWER_WRONG_PERIOD) POWER_DIR=$(POWER_DIR) POWER_STAGE=$(POWER_STAGE) \
+	  POWER_SOURCE=$(POWER_NETLIST) POWER_REPORT=$(POWER_PERIOD_FAILS)/power.rpt $(POWER_TOOL) $(POWER_SCRIPTS)power.tcl \
+	  > $(POWER_PERIOD_FAILS)/power.out 2>&1
+	grep '^POWER FAIL' $(POWER_PERIOD_FAILS)/power.out
+	grep -q "^POWER FAIL idle.idle: the bench's core_clk period is .* ns, the configuration gives $$(printf %.4f $(POWER_WRONG_PERIOD)) ns" \
+	  $(POWER_PERIOD_FAILS)/power.out
+	test ! -e $(POWER_PERIOD_FAILS)/power.rpt
+	@echo "power-period-fails: window logs at $(POWER_PERIOD) ns were rejected against a configured $(POWER_WRONG_PERIOD) ns"
 
 # The script must stop before its analysis, and write no report, when the
 # commit is empty, when the flag of uncommitted changes is missing and when

@@ -50,6 +50,9 @@ foreach line [split [string trimright [read_text $results_path] \n] \n] {
     source - sha256 - stage - parasitics - clocks - checkout - ports {
       dict set run [lindex $words 0] $rest
     }
+    period {
+      set core_period [number [lindex $words 1] "line $line_number"]
+    }
     bare {
       lassign [lrange $words 1 end] bare_nets loaded_nets
     }
@@ -97,6 +100,9 @@ foreach key {source sha256 stage parasitics clocks checkout ports} {
 }
 if {![info exists flops(ring)] || ![info exists limits] || ![info exists loaded_nets]} {
   fail "$results_path has no flop count, no limits or no count of nets without parasitics"
+}
+if {![info exists core_period]} {
+  fail "$results_path has no core period"
 }
 foreach workload {idle partial} {
   if {![dict exists $limits $workload]} {
@@ -397,7 +403,8 @@ paragraph "The figures follow the method of the specification's section on power
  Clocks are [dict get $run clocks]. The run was made from checkout [dict get $run checkout]."
 paragraph "A whole-frame figure is the idle power plus each kind of window's\
  energy above idle, times its count in a [grouped $frame_rows 0]-row frame, over the frame period\
- ([grouped $workload_period 0] cycles at 4K120 and [grouped $partial_period 0] at 4K60, at 1 ns a cycle).\
+ ([grouped $workload_period 0] ns at 4K120 and [grouped $partial_period 0] ns at 4K60), with core_clk at\
+ [format %g $core_period] ns.\
  Every part, unit and SRAM below goes through the same sums as the total."
 
 heading Workloads -
@@ -549,7 +556,7 @@ set rows {}
 lappend rows [list Activity "run $signoff_bench, whole run, [grouped [expr {$signoff(workload_ns) / 1e6}] 3] ms" \
   "windows of the idle and workload runs, scaled to a [grouped $frame_rows 0]-row 4K120 frame" \
   "window ``$band_window``, [grouped [dict get $windows_seen $band_window cycles] 0] cycles"]
-lappend rows [list "Cycles a row" "as the bench plays them" [grouped [expr {$workload_period / double($frame_rows)}] 0] [grouped $band_cycles_per_row 0]]
+lappend rows [list "Cycles a row" "as the bench plays them" [grouped [expr {$workload_period / $core_period / double($frame_rows)}] 0] [grouped $band_cycles_per_row 0]]
 lappend rows [list Corner "$signoff_corner, mode $signoff_mode" "TT, 0.70 V, 25 C" "TT, 0.70 V, 25 C"]
 lappend rows [list Parasitics "extracted by sign-off" "extracted here" "extracted here"]
 lappend rows [list "SRAM power" "Liberty plus [mw $assumed_mw] mW" "Liberty, given apart" "Liberty, given apart"]
@@ -562,7 +569,7 @@ paragraph "Both sides use the TT corner and parasitics extracted from the same r
  This report leaves the SRAMs out of its limits, as the specification asks for standard-cell power.\
  Second, sign-off's activity is the mean over the whole workload run, in which a 4K line of a band\
  comes every [grouped $band_cycles_per_row 0] cycles, while a 4K120 frame gives each row\
- [grouped [expr {$workload_period / double($frame_rows)}] 0] cycles and has\
+ [grouped [expr {$workload_period / $core_period / double($frame_rows)}] 0] cycles and has\
  [dict get [lindex [dict get $frames workload] 1] band] band rows of [grouped $frame_rows 0].\
  Over the band rows of the workload run, this report reads [mw $ours_window_cells] mW of\
  standard-cell power, against sign-off's [mw $signoff_groups] mW over the whole run.\

@@ -70,20 +70,51 @@ set windows {
   }
 }
 
-# window counts in one whole 2,160-row frame, and the frame period in cycles
+# window counts in one whole 2,160-row frame, and the frame period in ns,
+# which the frame rate alone sets
 set workloads {
   workload {
-    period 8333333
+    frame_ns 8333333
     count {row0 1 plain 1643 band 508 last 4 after 4 vectors 135}
   }
   partial {
-    period 16666667
+    frame_ns 16666667
     count {row0 1 plain 2094 band 63 last 1 after 1 vectors 135}
   }
 }
 
 set vectors_per_block_row 240
 set beats_per_row 1920
+
+# core_clk's period from the design that the runs serve, or from
+# POWER_PERIOD_NS where a check is to be given a wrong one
+proc configured_period_ns {} {
+  if {[info exists ::env(POWER_PERIOD_NS)]} {
+    set period $::env(POWER_PERIOD_NS)
+  } else {
+    package require json
+    set channel [open design.json]
+    set design [json::json2dict [read $channel]]
+    close $channel
+    set period [dict get [lindex [dict get $design clocks] 0] period_ns]
+  }
+  if {![string is double -strict $period] || $period <= 0} {
+    error "the configured core period '$period' is not a time in ns"
+  }
+  return $period
+}
+
+# the bench's own core period, from a window's length and its cycles
+proc check_period {name result period} {
+  set cycles [dict get $result cycles]
+  if {$cycles <= 0} {
+    error "$name: the window has no cycles"
+  }
+  set seen [expr {([dict get $result end_ns] - [dict get $result start_ns]) / $cycles}]
+  if {abs($seen - $period) > 0.001 * $period} {
+    error [format "%s: the bench's core_clk period is %.4f ns, the configuration gives %.4f ns" $name $seen $period]
+  }
+}
 
 proc window_result {log} {
   set result {}
@@ -197,7 +228,8 @@ proc simulate {name program log_dir timeout args} {
   set log $log_dir/$name.log
   set raw $log_dir/$name.raw.saif
   file delete -force $log $raw $log_dir/$name.saif
-  set command [list timeout $timeout $program +test=$run +period_ns=1 +verilator+rand+reset+2 \
+  set period [configured_period_ns]
+  set command [list timeout $timeout $program +test=$run +period_ns=$period +verilator+rand+reset+2 \
     +power_window=[dict get $windows $name kind] {*}$args {*}$window_args +power_saif=$raw]
   set status [catch {exec {*}$command >$log 2>@1}]
   set channel [open $log]
@@ -210,6 +242,7 @@ proc simulate {name program log_dir timeout args} {
     error "$name: the simulation stopped with an error or timed out, see $log"
   }
   set result [window_result $log]
+  check_period $name $result $period
   if {![file exists $raw]} {
     error "$name: the simulation wrote no SAIF"
   }
