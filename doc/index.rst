@@ -14,3 +14,4 @@ them. It is one flat ASAP7 block at 1.0 GHz with eight SRAM macros.
    power
    constraints
    design_review
+   release_notes
