@@ -315,4 +315,45 @@ status gives the result and the commit or run that produced it.
        reports side by side, in 17 min 59 s (0965701). Missed: 34c49c5 in
        22 min 11 s on an idle machine with the reports one after the other,
        and, with other runs sharing the machine, 64caf51 in 22 min 34 s,
-       bb47363 in 20 min 59 s and fcf4ebf in 23 min 11 s (README, Use)
+       bb47363 in 20 min 59 s and fcf4ebf in 23 min 11 s (release notes,
+       Landing checks)
+   * - G1
+     - The bench fixed core_clk at 1.0 ns and ended any run with another
+       +period_ns, and the power windows passed +period_ns=1, so a grade at
+       0.909 ns could not run its bench, gate-level, coverage, mutant or
+       power checks.
+     - high
+     - The bench takes its period from +period_ns (1.0 ns by default) and
+       derives every edge, wait and time-out from it, with every delay still
+       a constant; the power scripts take the period from design.json.
+     - the twelve runs of all three releases at 1.0 ns against the old
+       bench, the power figures, and one full pass at 0.909 ns
+     - passes: all 36 logs identical at 1.0 ns, the power reports of all
+       three releases unchanged, and all twelve runs of release 1.2's copy pass at 0.909 ns
+       (runs/bench-period.rst)
+   * - G2
+     - A full build of the grade brings back release 1.0's ring-input hold
+       miss and Liberty load error.
+     - high
+     - The grade's flow repairs the ring inputs' hold and writes its Liberty
+       with the corrected writer.
+     - both checks on the grade's final database
+     - open: the grade is not built yet
+   * - G3
+     - The grade's idle budget needs an 8% cut of the ungated clock network.
+     - medium
+     - 0.85 × leakage + 0.835 × ungated-network power at most about 168 µW
+       at 1.1 GHz and TT.
+     - the three power figures of the grade, placed and final
+     - open: the grade is not built yet
+   * - G4
+     - Frame periods in cycles would enter a formula in ns, and the idle
+       ratio would read 16.4% against a true 15.1% at 0.909 ns.
+     - medium
+     - Frame periods stay in ns, and the power script checks every window's
+       bench clock and the SDC against the configured period.
+     - the power figures of releases 1.0 to 1.2 after the change, and the
+       check on a wrong period
+     - passes: the figures of all three releases are unchanged and make
+       power-period-fails rejects its logs against 1.1 ns
+       (runs/bench-period.rst)
