@@ -19,7 +19,7 @@ the last release with SIGNOFF PASS. The history of each release is in
 
 Layout figures come from part 3 of the clean run eco2-clean at d62b46d
 (runs/eco2-clean.rst, final database sha256 13f8876925b1), which the sign-off
-of run signoff-recheck at 1a55a4d read again on the same database. The
+of run signoff-recheck (08fe3b2) read again on the same database. The
 bench and the power figures run at the core period that the configuration
 gives, 1.0 ns for all three releases (runs/bench-period.rst). Figures that
 rest on the typical-only SRAM views are estimates.
