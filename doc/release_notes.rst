@@ -323,3 +323,6 @@ HOME, took:
    * - 0965701
      - 17 min 59 s
      - otherwise idle, mode reports side by side
+   * - 99003e1
+     - 13 min 22 s
+     - otherwise idle, bench at the configured period, patience 20
