@@ -30,7 +30,7 @@ its 20 s. The analyses of survivors 5, 18, 26 and 29 ended the same way
 wherever their logs show progress (pdr at frames 2 to 23). Nothing in the logs shows how long pdr would
 need, so the first value was chosen to give it minutes, not seconds:
 ``patience = 20`` (300 s for the analysis, 400 s for the proof, if the
-limits follow it), with the draw's seven survivors well within the issue's
+limits follow it), with the draw's seven survivors well within an
 hour at 4 jobs.
 
 First attempt, patience 20
@@ -109,6 +109,6 @@ The three configurations keep ``patience = 20``, with the reason in a
 comment, and every check of ``make signoff`` runs under it. The draws ran
 on the bench of 05e3ab9; the bench of 70d5eac gives the same logs in all
 twelve runs of all three releases (runs/bench-period.rst), and the full
-sign-offs of this issue ran the draws again on it.
+sign-offs of runs/signoff-recheck.rst ran the draws again on it.
 
 Not run: a clean ``make signoff``, since no verdict changed.
