@@ -134,7 +134,7 @@ Survivor 5, the tracker's wait for a running search, which release 1.1's
 three-end cases caught only through the overwritten flags, survives again,
 because the fold makes the moment of the table write invisible at the
 ports. The set-aside analysis of survivor 7 did not finish with patience 20
-or 100 either (runs/mutant-patience.rst). ``signoff run --release`` ends
+or 100 either, nor when tried again at 77fdb04 (runs/mutant-patience.rst). ``signoff run --release`` ends
 SIGNOFF FAIL on the mutant draw alone, with 29 checks passed
 (runs/eco2-release-check.rst).
 

@@ -92,6 +92,29 @@ analysis finish, and a further attempt was not made.
      - 25 of 30, 18 of 20
      - 5, 7, 18, 26, 29; control 95, 111
 
+Third attempt, the command as installed on 28 December
+------------------------------------------------------
+
+The tool's rows were tried once more with the installed command (signoff
+1.6d) at 77fdb04, whose configurations keep ``patience = 20`` and whose
+bench is that of 70d5eac: ``signoff run signoff/NAME.toml --only mutants -j 4
+--out build/signoff/NAME_retry`` for the three configurations side by side,
+from 14:35:28 UTC::
+
+    OPEN  mutants      1 of 2 items passed, 840 s      (band_detector, 14 min 4 s)
+    PASS  mutants      2 of 2 items passed, 835 s      (band_detector_eco1, 13 min 59 s)
+    OPEN  mutants      1 of 2 items passed, 888 s      (band_detector_eco2, 14 min 52 s)
+
+The analyses ran under ``--cpu=15`` again (13, 12 and 13 of them) and the
+proofs under ``--cpu=20`` (53 in each draw). Survivor 7's analysis ran for
+15 s in each draw (14:41:10 to 14:41:25 in release 1.0's, 14:41:26 to
+14:41:41 in release 1.2's) and stopped in pdr at frame 2 where its log
+shows progress. Each ``mutants.csv`` has the same mutants with the same
+verdicts as the draw with patience 100; only the run named as catching
+differs for some caught mutants (for example mutant 4: ``test=gaps`` then,
+``test=override`` now), since the runs go side by side. The rows of
+band_detector and band_detector_eco2 stay as they were.
+
 Outcome
 -------
 

@@ -46,6 +46,7 @@ eco2-release-check,"project folder at fcc2e10; release 1.2 final database 13f887
 eco2-route,"same start; ECO stage with each routing round and its check in a session of their own (make eco2-final in the project's folder), final 13f8876925b1 as trial 4",ECO,,,,,0 (router check),
 eco2-route,"probe start: release 1.1's final database with an M3 stub of net _000_ 8 nm past a line end of eco2_fold_enabled (make eco2-route-check-corner eco2-cap-round-probe)",ECO probe,,,,,1 (round 1); 0 (round 2),
 mutant-patience,"clone of 05e3ab9; signoff --only mutants on all three configurations side by side, patience 20 and then 100",mutant draws,,,,,,
+mutant-patience,"project folder at 77fdb04 (bench of 70d5eac); signoff 1.6d --only mutants on all three configurations side by side, patience 20",mutant draws,,,,,,
 bench-period,"70d5eac and 1a55a4d; twelve bench runs of all three releases at 1.0 ns against 05e3ab9's bench, release 1.2's copy at 0.909 ns, power of all three final databases",bench and power,,,,,,
 signoff-recheck,"project folder at 1a55a4d (release 1.0) and 08fe3b2; full sign-off with --record of f94662833c26, patience 20",release 1.0 sign-off,0.0647,0.000,0.0063 (FF),0 (sign-off routing),0 (sign-off drc),7778
 signoff-recheck,"project folder at 08fe3b2; full sign-off with --record of bc9ff1c6a66c, patience 20",release 1.1 sign-off,0.0649,0.000,0.0093 (FF),0 (sign-off routing),0 (sign-off drc),7779

@@ -70,7 +70,8 @@ Releases 1.0 and 1.1 are built under `build/flow` and `build/eco1` by
   Survivor 7 shows only when a clock gate's test pin rises, which the
   sign-off command sets aside, but its analysis runs under a fixed 15 s CPU
   limit that `patience` does not raise (row reason `tool:`,
-  runs/mutant-patience.rst). `make mutant-traces` stands in for it.
+  runs/mutant-patience.rst; tried again at 77fdb04 with the same outcome).
+  `make mutant-traces` stands in for it.
 - `tracker_two_writes`, `tracker_three_ends`: listed bench misses of
   releases 1.0 and 1.1, fixed in 1.1 and 1.2.
 
