@@ -326,3 +326,6 @@ HOME, took:
    * - 99003e1
      - 13 min 22 s
      - otherwise idle, bench at the configured period, patience 20
+   * - 84d55eb
+     - 15 min 4 s
+     - otherwise idle, pending rows after the third mutant attempt

@@ -94,6 +94,6 @@ and which the project needs.
 
 Each project check has a `-fails` target that shows it failing on a bad
 input. `build/` holds every result and is rebuilt from the committed files.
-The latest CI dry run, of 99003e1 from a clean clone with an empty HOME on
-an otherwise idle machine, passed in 13 minutes 22 s; earlier runs are in
+The latest CI dry run, of 84d55eb from a clean clone with an empty HOME on
+an otherwise idle machine, passed in 15 minutes 4 s; earlier runs are in
 the release notes.
