@@ -1,5 +1,11 @@
 # clocks
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+# CORE_PERIOD_PS gives a faster grade its core period in ps. The crossings'
+# bound and the scan and test ports' half period follow it.
+set core_period 1000
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+  set core_period $::env(CORE_PERIOD_PS)
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -33,15 +39,16 @@ set_output_delay {*}$core -max 550 [get_ports m_mv_*]
 set_output_delay {*}$core -min 0 [get_ports m_mv_*]
 
 # scan chains 0 to 14
-set_input_delay {*}$core -max 500 [get_ports {scan_in[14:0]}]
+set half_period [expr {$core_period / 2.0}]
+set_input_delay {*}$core -max $half_period [get_ports {scan_in[14:0]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[14:0]}]
-set_output_delay {*}$core -max 500 [get_ports {scan_out[14:0]}]
+set_output_delay {*}$core -max $half_period [get_ports {scan_out[14:0]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[14:0]}]
 
 # test pins
 # scan_en and test_mode stay free here so that the flow repairs the shift
 # paths along with the functional ones. func.sdc and shift.sdc hold them.
-set_input_delay {*}$core -max 500 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -max $half_period [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
 
 # register ring
@@ -61,8 +68,8 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[15]}]
 # bound every path between the two asynchronous clocks to one core period and
 # drop its hold check, because each ends in a two-stage synchronizer or in
 # held data that a synchronized toggle enables
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 

@@ -36,11 +36,13 @@ finish: $(FINISH_DB)
 eco: $(ECO_DB)
 views: $(VIEWS)
 
-$(eval $(call stamp,cts,$(PLACE_DB) $(BACKEND_INPUTS) $(FLOW_DIR)/cts.tcl,$(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER)))
-$(eval $(call stamp,route,$(CTS_DB) $(BACKEND_INPUTS) $(FLOW_DIR)/route.tcl))
-$(eval $(call stamp,finish,$(ROUTE_DB) $(BACKEND_INPUTS) $(FLOW_DIR)/finish.tcl))
-$(eval $(call stamp,eco,$(FINISH_DB) $(BACKEND_INPUTS) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/finish.tcl))
-$(eval $(call stamp,views,$(ECO_DB) $(BACKEND_INPUTS) $(FLOW_DIR)/views.tcl))
+$(eval $(call stamp,cts,$(PLACE_DB) $(BACKEND_INPUTS) $(FLOW_DIR)/cts.tcl $(CTS_HOOK),$(CTS_CLUSTER_SIZE) \
+  $(CTS_CLUSTER_DIAMETER) $(CORE_PERIOD_PS) $(REPAIR_LVT) $(CTS_ROOT_BUFFER) $(CTS_ROOT_GATE) $(CTS_FREE_BUFFER)))
+$(eval $(call stamp,route,$(CTS_DB) $(BACKEND_INPUTS) $(FLOW_DIR)/route.tcl $(ROUTE_HOOK),$(CORE_PERIOD_PS) $(REPAIR_LVT)))
+$(eval $(call stamp,finish,$(ROUTE_DB) $(BACKEND_INPUTS) $(FLOW_DIR)/finish.tcl,$(CORE_PERIOD_PS)))
+$(eval $(call stamp,eco,$(FINISH_DB) $(BACKEND_INPUTS) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/finish.tcl \
+  $(ECO_HOOK),$(CORE_PERIOD_PS) $(REPAIR_LVT)))
+$(eval $(call stamp,views,$(ECO_DB) $(BACKEND_INPUTS) $(FLOW_DIR)/views.tcl,$(CORE_PERIOD_PS)))
 
 # $(1) script, $(2) log, $(3) environment of the run
 define backend_stage

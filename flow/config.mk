@@ -23,7 +23,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
 
 # synthesis at the slow corner
 export CORNER = WC
-export ABC_CLOCK_PERIOD_IN_PS = 1000
+CORE_PERIOD_PS ?= 1000
+export ABC_CLOCK_PERIOD_IN_PS = $(CORE_PERIOD_PS)
 export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/synth.tcl
 export SYNTH_UNITS = edge_unit band_finder profile_accumulator sad_search \
                      band_tracker vector_override register_ring config_sync \

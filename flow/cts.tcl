@@ -18,7 +18,10 @@ source $sdc
 # no path from them is timed there. Their setup check at 1 GHz is left out
 # of repair, which would otherwise grow the scan enable tree. Hold stays.
 set_false_path -setup -from [get_ports {scan_en test_mode}]
-set_dont_use [get_lib_cells */*_ASAP7_75t_L]
+# LVT serves the flops and the clock tree, and repair too where REPAIR_LVT is 1
+if {!$::env(REPAIR_LVT)} {
+  set_dont_use [get_lib_cells */*_ASAP7_75t_L]
+}
 foreach pattern $::env(DONT_USE_CELLS) {
   set_dont_use [get_lib_cells */$pattern]
 }
@@ -47,7 +50,7 @@ if {[llength $root_gates] == 0} {
   error "no clock gate of clock_control is driven by core_clk"
 }
 
-set strong_gate [$db findMaster ICGx8DC_ASAP7_75t_L]
+set strong_gate [$db findMaster $::env(CTS_ROOT_GATE)]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set gate_distance 20.0
 foreach gate $root_gates {
@@ -73,11 +76,11 @@ foreach iterm [$port_net getITerms] {
   $iterm disconnect
   $iterm connect $target
 }
-set root_buffer [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_L] clock_root]
+set root_buffer [odb::dbInst_create $block [$db findMaster $::env(CTS_ROOT_BUFFER)] clock_root]
 [$root_buffer findITerm A] connect $port_net
 [$root_buffer findITerm Y] connect $root_net
 $root_buffer setLocation $pin_x $root_y
-set free_buffer [odb::dbInst_create $block [$db findMaster BUFx6f_ASAP7_75t_L] clock_free]
+set free_buffer [odb::dbInst_create $block [$db findMaster $::env(CTS_FREE_BUFFER)] clock_free]
 [$free_buffer findITerm A] connect $root_net
 [$free_buffer findITerm Y] connect $free_net
 $free_buffer setLocation [expr {$pin_x + 3 * $dbu}] $root_y
@@ -702,6 +705,11 @@ foreach step {18.0 14.0} {
 check_placement
 
 report_latency $report balanced
+
+# a grade's own changes to the built tree
+if {$::env(CTS_HOOK) ne ""} {
+  source $::env(CTS_HOOK)
+}
 
 # port budgets against the balanced tree
 source $sdc

@@ -29,7 +29,10 @@ source $::env(FLOW_SDC)
 # no path from them is timed there. Their setup check at 1 GHz is left out
 # of repair, which would otherwise grow the scan enable tree. Hold stays.
 set_false_path -setup -from [get_ports {scan_en test_mode}]
-set_dont_use [get_lib_cells */*_ASAP7_75t_L]
+# LVT serves the flops and the clock tree, and repair too where REPAIR_LVT is 1
+if {!$::env(REPAIR_LVT)} {
+  set_dont_use [get_lib_cells */*_ASAP7_75t_L]
+}
 foreach pattern $::env(DONT_USE_CELLS) {
   set_dont_use [get_lib_cells */$pattern]
 }
@@ -52,7 +55,7 @@ flush $report
 set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
 set hold [expr {min([sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] min]], \
   [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]])}]
-if {$setup >= 0 && $hold >= 0} {
+if {$setup >= 0 && $hold >= 0 && $::env(ECO_HOOK) eq ""} {
   puts $report "no violation, no change"
   close $report
   file copy -force $build/finish/band_detector.odb $build/eco/routed.odb
@@ -77,6 +80,11 @@ set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 set_dont_use $hold_cells
+
+# a grade's own hold repair
+if {$::env(ECO_HOOK) ne ""} {
+  source $::env(ECO_HOOK)
+}
 
 # Unchanged cells are locked around legalization, so that only new and
 # resized cells move.

@@ -1,7 +1,24 @@
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+# grade settings
+# A faster grade builds in a folder of its own at its own core period in ps,
+# which the constraints and synthesis read from the environment. The
+# defaults are release 1.0's.
 BUILD_DIR ?= $(PROJECT_DIR)/build/flow
-export BUILD_DIR
+CORE_PERIOD_PS ?= 1000
+export BUILD_DIR CORE_PERIOD_PS
+
+# The grade's own steps are hooks that the stages source, with its repair Vt
+# and the cells at the clock root.
+REPAIR_LVT ?= 0
+PLACE_HOOK ?=
+CTS_HOOK ?=
+ROUTE_HOOK ?=
+ECO_HOOK ?=
+CTS_ROOT_BUFFER ?= BUFx24_ASAP7_75t_L
+CTS_ROOT_GATE ?= ICGx8DC_ASAP7_75t_L
+CTS_FREE_BUFFER ?= BUFx6f_ASAP7_75t_L
+export REPAIR_LVT PLACE_HOOK CTS_HOOK ROUTE_HOOK ECO_HOOK CTS_ROOT_BUFFER CTS_ROOT_GATE CTS_FREE_BUFFER
 SHELL := /bin/bash
 
 # run settings
@@ -76,17 +93,17 @@ endef
 
 $(eval $(call stamp,synth,$(VERILOG_FILES) $(PROJECT_DIR)/design.json \
   $(FLOW_DIR)/config.mk $(FLOW_DIR)/synth.tcl,\
-  $(SAD_LANES) $(ASAP7_USE_VT) $(ADDER_MAP_FILE) $(SYNTH_ARGS) $(DONT_USE_CELLS)))
+  $(SAD_LANES) $(ASAP7_USE_VT) $(ADDER_MAP_FILE) $(SYNTH_ARGS) $(DONT_USE_CELLS) $(CORE_PERIOD_PS)))
 $(eval $(call stamp,floorplan,$(NETLIST) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/floorplan.tcl \
   $(FLOW_DIR)/pins.tcl,\
   $(DIE_AREA) $(CORE_AREA) $(GROWTH) $(MACRO_HALO) $(CHANNEL_MIN) $(ROW_MIN_WIDTH)))
 $(eval $(call stamp,pdn,$(FLOORPLAN_DB) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/pdn.tcl,$(MACRO_HALO)))
 $(eval $(call stamp,scan,$(PDN_DB) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/scan.tcl))
 $(eval $(call stamp,place,$(SCAN_DB) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/place.tcl \
-  $(FLOW_DIR)/stitch.tcl $(PROJECT_DIR)/constraints/func.sdc,\
+  $(FLOW_DIR)/stitch.tcl $(SDC_FILES) $(PLACE_HOOK),\
   $(PLACE_DENSITY) $(PLACE_TIMING_DRIVEN) $(PLACE_ROUTABILITY_DRIVEN) \
-  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
-$(eval $(call stamp,report,$(PLACE_DB) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/report.tcl $(SDC_FILES)))
+  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CORE_PERIOD_PS) $(REPAIR_LVT)))
+$(eval $(call stamp,report,$(PLACE_DB) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/report.tcl $(SDC_FILES),$(CORE_PERIOD_PS)))
 
 # synthesis through ORFS and Yosys
 $(NETLIST): $(STAMPS)/synth.hash

@@ -30,8 +30,11 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# logic stays RVT, the flops and clock gates already placed are LVT
-set_dont_use [get_lib_cells */*_ASAP7_75t_L]
+# logic stays RVT, the flops and clock gates already placed are LVT, and
+# repair takes LVT too where REPAIR_LVT is 1
+if {!$::env(REPAIR_LVT)} {
+  set_dont_use [get_lib_cells */*_ASAP7_75t_L]
+}
 foreach pattern $::env(DONT_USE_CELLS) {
   set_dont_use [get_lib_cells */$pattern]
 }

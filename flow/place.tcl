@@ -32,6 +32,11 @@ if {$moved == 0} {
   error "no clock_control cells found"
 }
 
+# a grade's own moves, ahead of legalization
+if {$::env(PLACE_HOOK) ne ""} {
+  source $::env(PLACE_HOOK)
+}
+
 # scan chains by location
 source [file join [file dirname [info script]] stitch.tcl]
 

@@ -18,7 +18,10 @@ source $::env(FLOW_SDC)
 # no path from them is timed there. Their setup check at 1 GHz is left out
 # of repair, which would otherwise grow the scan enable tree. Hold stays.
 set_false_path -setup -from [get_ports {scan_en test_mode}]
-set_dont_use [get_lib_cells */*_ASAP7_75t_L]
+# LVT serves the flops and the clock tree, and repair too where REPAIR_LVT is 1
+if {!$::env(REPAIR_LVT)} {
+  set_dont_use [get_lib_cells */*_ASAP7_75t_L]
+}
 foreach pattern $::env(DONT_USE_CELLS) {
   set_dont_use [get_lib_cells */$pattern]
 }
@@ -103,6 +106,11 @@ foreach pin [all_registers -clock ring_clk -data_pins] {
   $iterm connect $from
 }
 puts $report "ring hold padding: $padding_cells cells"
+
+# a grade's own repair against global route wires
+if {$::env(ROUTE_HOOK) ne ""} {
+  source $::env(ROUTE_HOOK)
+}
 detailed_placement -max_displacement {1000 200}
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
 check_placement
