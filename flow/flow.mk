@@ -11,6 +11,7 @@ export BUILD_DIR CORE_PERIOD_PS
 # The grade's own steps are hooks that the stages source, with its repair Vt
 # and the cells at the clock root.
 REPAIR_LVT ?= 0
+PLACE_START_HOOK ?=
 PLACE_HOOK ?=
 CTS_HOOK ?=
 ROUTE_HOOK ?=
@@ -18,7 +19,7 @@ ECO_HOOK ?=
 CTS_ROOT_BUFFER ?= BUFx24_ASAP7_75t_L
 CTS_ROOT_GATE ?= ICGx8DC_ASAP7_75t_L
 CTS_FREE_BUFFER ?= BUFx6f_ASAP7_75t_L
-export REPAIR_LVT PLACE_HOOK CTS_HOOK ROUTE_HOOK ECO_HOOK CTS_ROOT_BUFFER CTS_ROOT_GATE CTS_FREE_BUFFER
+export REPAIR_LVT PLACE_START_HOOK PLACE_HOOK CTS_HOOK ROUTE_HOOK ECO_HOOK CTS_ROOT_BUFFER CTS_ROOT_GATE CTS_FREE_BUFFER
 SHELL := /bin/bash
 
 # run settings
@@ -100,7 +101,7 @@ $(eval $(call stamp,floorplan,$(NETLIST) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/floorp
 $(eval $(call stamp,pdn,$(FLOORPLAN_DB) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/pdn.tcl,$(MACRO_HALO)))
 $(eval $(call stamp,scan,$(PDN_DB) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/scan.tcl))
 $(eval $(call stamp,place,$(SCAN_DB) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/place.tcl \
-  $(FLOW_DIR)/stitch.tcl $(SDC_FILES) $(PLACE_HOOK),\
+  $(FLOW_DIR)/stitch.tcl $(SDC_FILES) $(PLACE_START_HOOK) $(PLACE_HOOK),\
   $(PLACE_DENSITY) $(PLACE_TIMING_DRIVEN) $(PLACE_ROUTABILITY_DRIVEN) \
   $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CORE_PERIOD_PS) $(REPAIR_LVT)))
 $(eval $(call stamp,report,$(PLACE_DB) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/report.tcl $(SDC_FILES),$(CORE_PERIOD_PS)))

@@ -4,6 +4,11 @@ read_sdc $project/constraints/func.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# a grade's own cells placed ahead of global placement
+if {[info exists ::env(PLACE_START_HOOK)] && $::env(PLACE_START_HOOK) ne ""} {
+  source $::env(PLACE_START_HOOK)
+}
+
 # global placement
 set modes {}
 if {$::env(PLACE_TIMING_DRIVEN)} {
