@@ -11,8 +11,10 @@ CONFIG := signoff/band_detector.toml
 -include scripts/mutants/mutants.mk
 -include eco/eco.mk
 -include eco/eco2.mk
+-include flow/grade.mk
 
-.PHONY: test test-parts lock bench-signoff early eco1-design signoff signoff-scripts signoff-released signoff-released-eco1
+.PHONY: test test-parts lock bench-signoff early eco1-design signoff signoff-scripts signoff-released signoff-released-eco1 \
+  signoff-released-eco2
 
 # landing checks
 # The sign-off checks of the sources, those of the two ECO copies and the
@@ -21,7 +23,7 @@ CONFIG := signoff/band_detector.toml
 test:
 	$(MAKE) --no-print-directory -j3 --output-sync=target test-parts
 
-test-parts: lock bench-signoff check-floorplan early eco1-design eco2-bench
+test-parts: lock bench-signoff check-floorplan early eco1-design eco2-bench grade-bench
 
 # Release 1.1's copy gets its lock and design checks only, because release
 # 1.2's bench applies release 1.1's patches first. Release 1.1's bench runs
@@ -41,18 +43,20 @@ early: $(PLACE_DB)
 	signoff run $(CONFIG) --early $(PLACE_DB) --out build/signoff/early
 
 # sign-off
-# Release 1.0's layout is rebuilt to GDS with its ECO round and hand-off
-# views. Each functional ECO is then built on a copy of the release before
-# it (eco/eco.mk, eco/eco2.mk) while that release's sign-off runs. The
-# command runs in full on each and records its figures, and the project's
-# own scripts run on every final database beside it. Each script runs even
-# when one before it fails, and the target fails if any did. The sign-off
-# runs take turns, because each renews its rows of runs/signoff.csv.
-# Releases 1.0 and 1.1 are released, so their final databases must come out
-# with the released checksums.
+# The 1.1 GHz grade is built from synthesis in build/1100mhz while release
+# 1.0's layout is rebuilt to GDS with its ECO round and hand-off views. Each
+# functional ECO is then built on a copy of the release before it (eco/eco.mk,
+# eco/eco2.mk) while that release's sign-off runs, and the grade's sign-off
+# comes last. The command runs in full on each and records its figures, and
+# the project's own scripts run on every final database beside it. Each
+# script runs even when one before it fails, and the target fails if any
+# did. The sign-off runs take turns, because each renews its rows of
+# runs/signoff.csv. Releases 1.0 to 1.2 are released, so their final
+# databases must come out with the released checksums.
 FINAL_DB := build/flow/final/band_detector.odb
 RELEASE1_SHA := f94662833c26
 RELEASE11_SHA := bc9ff1c6a66c
+RELEASE12_SHA := 13f8876925b1
 
 define released
 	@sum=$$(sha256sum $(1) | cut -c1-12); \
@@ -60,9 +64,11 @@ define released
 	else echo "$(1): $$sum, released as $(2)"; exit 1; fi
 endef
 
-signoff: eco views
+signoff:
 	@mkdir -p build/signoff
 	status=0; \
+	$(MAKE) --no-print-directory grade-views grade-synth > build/signoff/grade_build.log 2>&1 & grade_build=$$!; \
+	$(MAKE) --no-print-directory eco views > build/signoff/build.log 2>&1 || { status=1; tail -n 30 build/signoff/build.log; }; \
 	$(MAKE) --no-print-directory signoff-released > build/signoff/released.log 2>&1 || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts > build/signoff/scripts.log 2>&1 & scripts=$$!; \
 	$(MAKE) --no-print-directory eco1-final eco1-views eco1-synth > build/signoff/eco1_build.log 2>&1 & eco1_build=$$!; \
@@ -73,23 +79,34 @@ signoff: eco views
 	$(MAKE) --no-print-directory eco2-final eco2-views eco2-synth > build/signoff/eco2_build.log 2>&1 & eco2_build=$$!; \
 	signoff run $(ECO1_CONFIG) -j 8 --record --out build/signoff/eco1 || status=1; \
 	wait $$eco2_build || { status=1; tail -n 30 build/signoff/eco2_build.log; }; \
+	$(MAKE) --no-print-directory signoff-released-eco2 >> build/signoff/released.log 2>&1 || status=1; \
 	$(MAKE) --no-print-directory eco2-scripts > build/signoff/eco2_scripts.log 2>&1 & eco2_scripts=$$!; \
 	signoff run $(ECO2_CONFIG) -j 8 --record --out build/signoff/eco2 || status=1; \
+	wait $$grade_build || { status=1; tail -n 30 build/signoff/grade_build.log; }; \
+	$(MAKE) --no-print-directory grade-start >> build/signoff/grade_build.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory grade-scripts > build/signoff/grade_scripts.log 2>&1 & grade_scripts=$$!; \
+	signoff run $(GRADE_CONFIG) -j 8 --record --out build/signoff/grade || status=1; \
 	wait $$scripts || status=1; \
 	wait $$eco1_scripts || status=1; \
 	wait $$eco2_scripts || status=1; \
-	cat build/signoff/scripts.log build/signoff/eco1_scripts.log build/signoff/eco2_scripts.log; \
-	$(MAKE) --no-print-directory signoff-released signoff-released-eco1 >> build/signoff/released.log 2>&1 || status=1; \
+	wait $$grade_scripts || status=1; \
+	cat build/signoff/scripts.log build/signoff/eco1_scripts.log build/signoff/eco2_scripts.log \
+	  build/signoff/grade_scripts.log; \
+	$(MAKE) --no-print-directory signoff-released signoff-released-eco1 signoff-released-eco2 \
+	  >> build/signoff/released.log 2>&1 || status=1; \
 	cat build/signoff/released.log; \
-	sha256sum $(FINAL_DB) $(ECO1_START) $(ECO1_FINAL) $(ECO2_START) $(ECO2_FINAL); \
+	sha256sum $(FINAL_DB) $(ECO1_START) $(ECO1_FINAL) $(ECO2_START) $(ECO2_FINAL) $(GRADE_START) $(GRADE_FINAL); \
 	exit $$status
 
-# the released checksums of releases 1.0 and 1.1
+# the released checksums of releases 1.0 to 1.2
 signoff-released:
 	$(call released,$(FINAL_DB),$(RELEASE1_SHA))
 
 signoff-released-eco1:
 	$(call released,$(ECO1_FINAL),$(RELEASE11_SHA))
+
+signoff-released-eco2:
+	$(call released,$(ECO2_FINAL),$(RELEASE12_SHA))
 
 signoff-scripts:
 	status=0; \
