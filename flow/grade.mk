@@ -23,18 +23,22 @@ GRADE_PATCHES := $(addprefix $(GRADE_ROOT)/eco/,rtl.patch bench.patch eco2_rtl.p
 
 # settings by stage
 # Repair may take LVT. The registers at the stream ports are fixed beside
-# their pins during global placement.
+# their pins during global placement. The ungated clock takes smaller cells
+# at the root and at the capture gates, to fit the idle limit at 1.1 GHz.
+# Placement runs on 4 threads, since timing-driven placement of this design
+# stopped without a message once on 8, and the back end on 8. The build
+# folder and the picture are named here, since a make in the project's root
+# exports its own.
 GRADE_HOOKS := $(GRADE_SRC)/flow/grade
-# The build folder and the picture are named here, since a make in the
-# project's root exports its own.
 GRADE_SETTINGS := BUILD_DIR=$(GRADE_FLOW) IMAGE=$(GRADE_FLOW)/reports/place.png \
-  CORE_PERIOD_PS=$(GRADE_PERIOD_PS) REPAIR_LVT=1 \
+  CORE_PERIOD_PS=$(GRADE_PERIOD_PS) REPAIR_LVT=1 NUM_CORES=4 BACKEND_CORES=8 \
   PLACE_START_HOOK=$(GRADE_HOOKS)/port_registers.tcl PLACE_HOOK=$(GRADE_HOOKS)/port_registers.tcl \
-  ECO_HOOK=$(GRADE_HOOKS)/ring_hold.tcl
+  CTS_ROOT_BUFFER=BUFx12f_ASAP7_75t_L CTS_ROOT_GATE=ICGx3_ASAP7_75t_L \
+  CTS_HOOK=$(GRADE_HOOKS)/clock_power.tcl ECO_HOOK=$(GRADE_HOOKS)/ring_hold.tcl
 GRADE_MAKE := $(MAKE) --no-print-directory -C $(GRADE_SRC) $(GRADE_SETTINGS)
 
 .PHONY: grade-src grade-synth grade-place grade-image grade-cts grade-route grade-final grade-views \
-  grade-start grade-bench grade-design grade-power-cts grade-scripts grade-ring-hold grade-liberty-compare \
+  grade-start grade-failing grade-bench grade-design grade-power-cts grade-scripts grade-ring-hold grade-liberty-compare \
   grade-liberty
 
 # the grade's copy
@@ -76,6 +80,17 @@ grade-design: grade-src
 
 grade-bench: grade-src
 	signoff run $(GRADE_CONFIG) --only lock,design,bench --out build/signoff/grade_bench
+
+# release 1.2's final database at the grade's period, its failing setup
+# endpoints counted by group
+grade-failing:
+	test -s $(ECO2_FINAL) && test -s $(ECO2_FLOW)/views/band_detector_ss.spef
+	@mkdir -p $(GRADE_DIR)/failing
+	CORE_PERIOD_PS=$(GRADE_PERIOD_PS) GROUPS_DB=$(ECO2_FINAL) GROUPS_SPEF=$(ECO2_FLOW)/views/band_detector_ss.spef \
+	  GROUPS_REPORT=$(GRADE_DIR)/failing/failing.rpt openroad -exit -no_init -no_splash -threads 4 \
+	  $(GRADE_ROOT)/scripts/grade/failing_groups.tcl > $(GRADE_DIR)/failing/failing.log 2>&1 \
+	  || { tail -n 20 $(GRADE_DIR)/failing/failing.log; exit 1; }
+	sed -n '1,/^$$/p;/^group/,/^$$/p' $(GRADE_DIR)/failing/failing.rpt
 
 # stages, each from the one before it in the copy's flow
 grade-synth: grade-src

@@ -1,9 +1,10 @@
 # port registers beside their pins
 # The registers that drive m_mv and those that capture s_video and s_mv are
-# fixed beside their pins while global placement runs, so that each port wire
-# is driven once from next to its pin and the wire across the die falls in a
-# register-to-register path. Sourced again after global placement, the hook
-# frees them for legalization.
+# placed beside their pins, so that each port wire is driven once from next
+# to its pin and the wire across the die falls in a register-to-register
+# path. Sourced ahead of global placement, the hook fixes them there while
+# the placer runs, and sourced again after it, frees them for legalization.
+set port_status [expr {[info exists ::env(PORT_REGISTERS_STATUS)] ? $::env(PORT_REGISTERS_STATUS) : "FIRM"}]
 if {[info exists ::port_registers]} {
   foreach inst $::port_registers {
     $inst setPlacementStatus PLACED
@@ -28,15 +29,18 @@ foreach bterm [$block getBTerms] {
   }
   set box [$bterm getBBox]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  # the scan flops have only QN, so an output register drives its pin
-  # through an inverter
+
+  # The scan flops have only QN, so an output register drives its pin
+  # through an inverter, and repair may have added buffers after it.
   set iterms [$net getITerms]
-  set driver [$net getFirstOutput]
-  if {[string match m_mv_* $name] && $driver ne "NULL"
-      && [regexp {^(INV|BUF)} [[[$driver getInst] getMaster] getName]]} {
-    set input [[$driver getInst] findITerm A]
-    if {$input ne "NULL" && [$input getNet] ne "NULL"} {
-      set iterms [[$input getNet] getITerms]
+  if {[string match m_mv_* $name]} {
+    for {set level 0} {$level < 4} {incr level} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![regexp {^(INV|BUF)} [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+      set iterms [$net getITerms]
     }
   }
   foreach iterm $iterms {
@@ -58,7 +62,7 @@ foreach bterm [$block getBTerms] {
       incr west
     }
     $inst setLocation $x [expr {max([$core yMin], min($pin_y, [$core yMax] - [[$inst getMaster] getHeight]))}]
-    $inst setPlacementStatus FIRM
+    $inst setPlacementStatus $port_status
     lappend ::port_registers $inst
   }
 }
