@@ -7,8 +7,10 @@ there. Rows C1 to C6 were found later, by reading the plan against the
 specification. Their fixes are part of *Band detector interface*, except the
 fix of C2, which is inside the SAD search (*Band detector specification*, SAD
 search). Rows E1 to E5 come from the same kind of review of the plan for
-release 1.1, the functional ECO on release 1.0, and rows F1 to F4 from
-the review of the plan for release 1.2, the functional ECO on release 1.1.
+release 1.1, the functional ECO on release 1.0, rows F1 to F4 from the
+review of the plan for release 1.2, the functional ECO on release 1.1, and
+rows G1 to G5 from the review of the plan for release 1.3, the 1.1 GHz
+grade.
 Each row names the testbench run or physical run that covers it, and its
 status gives the result and the commit or run that produced it.
 
@@ -357,3 +359,13 @@ status gives the result and the commit or run that produced it.
      - passes: the figures of all three releases are unchanged and make
        power-period-fails rejects its logs against 1.1 ns
        (runs/bench-period.rst)
+   * - G5
+     - ``make signoff`` compared the checksums of releases 1.0 and 1.1 only,
+       while making the period a setting changes the inputs of release 1.2's
+       stages, so a different database of release 1.2 would go unreported.
+     - low
+     - ``make signoff`` checks release 1.2's final database against
+       13f8876925b1 beside the other two.
+     - releases 1.0 to 1.2 rebuilt after the period became a setting, and
+       the clean run's checksums
+     - open: the rebuild is running

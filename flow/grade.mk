@@ -23,17 +23,16 @@ GRADE_PATCHES := $(addprefix $(GRADE_ROOT)/eco/,rtl.patch bench.patch eco2_rtl.p
 
 # settings by stage
 # Repair may take LVT. The registers at the stream ports are fixed beside
-# their pins during global placement. The ungated clock takes smaller cells
-# at the root and at the capture gates, to fit the idle limit at 1.1 GHz.
+# their pins during global placement. The capture gates on the free-running
+# clock take a smaller cell, to fit the idle limit at 1.1 GHz.
 # Placement runs on 4 threads, since timing-driven placement of this design
 # stopped without a message once on 8, and the back end on 8. The build
 # folder and the picture are named here, since a make in the project's root
 # exports its own.
-GRADE_HOOKS := $(GRADE_SRC)/flow/grade
+GRADE_HOOKS := $(GRADE_ROOT)/flow/grade
 GRADE_SETTINGS := BUILD_DIR=$(GRADE_FLOW) IMAGE=$(GRADE_FLOW)/reports/place.png \
   CORE_PERIOD_PS=$(GRADE_PERIOD_PS) REPAIR_LVT=1 NUM_CORES=4 BACKEND_CORES=8 \
   PLACE_START_HOOK=$(GRADE_HOOKS)/port_registers.tcl PLACE_HOOK=$(GRADE_HOOKS)/port_registers.tcl \
-  CTS_ROOT_BUFFER=BUFx12f_ASAP7_75t_L CTS_ROOT_GATE=ICGx3_ASAP7_75t_L \
   CTS_HOOK=$(GRADE_HOOKS)/clock_power.tcl ECO_HOOK=$(GRADE_HOOKS)/ring_hold.tcl
 GRADE_MAKE := $(MAKE) --no-print-directory -C $(GRADE_SRC) $(GRADE_SETTINGS)
 
@@ -93,23 +92,31 @@ grade-failing:
 	sed -n '1,/^$$/p;/^group/,/^$$/p' $(GRADE_DIR)/failing/failing.rpt
 
 # stages, each from the one before it in the copy's flow
+# Only synthesis copies the sources again when they change, so that no copy
+# is made under a stage that runs from it. The later stages make the copy
+# only where there is none.
+GRADE_COPY = test -s $(GRADE_DESIGN) || $(MAKE) --no-print-directory grade-src
 grade-synth: grade-src
 	$(GRADE_MAKE) synth
 
-grade-place: grade-src
+grade-place:
+	$(GRADE_COPY)
 	$(GRADE_MAKE) place report
 
 grade-image: grade-place
 	$(GRADE_MAKE) image
 
-grade-cts: grade-src
+grade-cts:
+	$(GRADE_COPY)
 	$(GRADE_MAKE) cts
 
-grade-route: grade-src
+grade-route:
+	$(GRADE_COPY)
 	$(GRADE_MAKE) route
 
 # the hold round with the ring inputs' own repair, then fill and GDS
-grade-final: grade-src
+grade-final:
+	$(GRADE_COPY)
 	$(GRADE_MAKE) eco
 
 # hand-off views, with the Liberty of eco/liberty.tcl, timed without the
@@ -162,6 +169,7 @@ $(GRADE_START): $(ECO2_DB)
 	sha256sum $(ECO2_FINAL) $@
 
 # power at TT on the clock tree's database, before routing
-grade-power-cts: grade-src
+grade-power-cts:
+	$(GRADE_COPY)
 	$(MAKE) --no-print-directory -C $(GRADE_SRC) power POWER_DB=$(GRADE_CTS) \
 	  POWER_DIR=$(GRADE_DIR)/power/cts POWER_REPORT=$(GRADE_DIR)/power/cts.rpt $(GRADE_SETTINGS)
