@@ -96,6 +96,7 @@ grade-failing:
 # is made under a stage that runs from it. The later stages make the copy
 # only where there is none.
 GRADE_COPY = test -s $(GRADE_DESIGN) || $(MAKE) --no-print-directory grade-src
+
 grade-synth: grade-src
 	$(GRADE_MAKE) synth
 
