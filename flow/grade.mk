@@ -173,4 +173,4 @@ $(GRADE_START): $(ECO2_DB)
 grade-power-cts:
 	$(GRADE_COPY)
 	$(MAKE) --no-print-directory -C $(GRADE_SRC) power POWER_DB=$(GRADE_CTS) \
-	  POWER_DIR=$(GRADE_DIR)/power/cts POWER_REPORT=$(GRADE_DIR)/power/cts.rpt $(GRADE_SETTINGS)
+	  POWER_DIR=$(GRADE_DIR)/power/cts POWER_REPORT=$(GRADE_DIR)/power/cts.rpt $(GRADE_SETTINGS) $(POWER_CHECKOUT)

@@ -53,11 +53,13 @@ if {$changes ni {yes no}} {
 set changed [expr {$changes eq "yes" ? ", with uncommitted changes to rtl, tb or the ECO patches" : ""}]
 
 # core period of the configuration, which every window's bench clock must match
-if {[catch {configured_period_ns} core_period]} {
-  fail $core_period
+# The name keeps clear of the constraints' own core_period, which read_sdc
+# sets in the same scope in ps.
+if {[catch {configured_period_ns} configured_period]} {
+  fail $configured_period
 }
 foreach name [dict keys $windows] {
-  if {[catch {check_period $name [window_result $power_dir/$name.log] $core_period} message]} {
+  if {[catch {check_period $name [window_result $power_dir/$name.log] $configured_period} message]} {
     fail $message
   }
 }
@@ -119,8 +121,8 @@ if {$database ne ""} {
 set ::clock_tree_built [expr {$tree_buffers > 0}]
 read_sdc constraints/func.sdc
 set sdc_period [expr {[get_property [get_clocks core_clk] period] / 1000.0}]
-if {abs($sdc_period - $core_period) > 0.001 * $core_period} {
-  fail "constraints/func.sdc gives core_clk a period of $sdc_period ns, the configuration $core_period ns"
+if {abs($sdc_period - $configured_period) > 0.001 * $configured_period} {
+  fail "constraints/func.sdc gives core_clk a period of $sdc_period ns, the configuration $configured_period ns"
 }
 
 # parasitics: a SPEF of the database, extraction of its routing, or
@@ -337,8 +339,8 @@ proc breakdown {} {
 # The clock ports' own nets have no driving cell, so report_power leaves
 # them out. Their switching power is added at the clock rate.
 proc net_power {capacitance clock} {
-  global supply core_period
-  set rate [dict create core_clk [expr {1e9 / $core_period}] ring_clk 1e8]
+  global supply configured_period
+  set rate [dict create core_clk [expr {1e9 / $configured_period}] ring_clk 1e8]
   return [expr {$capacitance * 1e-15 * $supply * $supply * [dict get $rate $clock]}]
 }
 set trunk_net_power 0.0
@@ -574,7 +576,7 @@ if {$database eq ""} {
 }
 lappend lines "Parasitics: $parasitics."
 lappend lines "Clocks: $clocking."
-lappend lines "Core period: $core_period ns, from the configuration, as every window's bench clock ran."
+lappend lines "Core period: $configured_period ns, from the configuration, as every window's bench clock ran."
 lappend lines "Checkout $commit$changed, run [clock format [clock seconds] -format {%Y-%m-%d %H:%M} -gmt 1] UTC."
 lappend lines "Activity from gate-level simulation of the bench runs idle, partial and workload."
 if {$database eq ""} {
@@ -677,7 +679,7 @@ lappend results "sha256 [lindex [exec sha256sum $design_file] 0]"
 lappend results "stage $stage"
 lappend results "parasitics $parasitics"
 lappend results "clocks $clocking"
-lappend results "period $core_period"
+lappend results "period $configured_period"
 lappend results "checkout $commit$changed"
 lappend results "flops $flop_count $core_flops $ring_flops"
 lappend results "limit idle $idle_limit $idle_result [format %.6f $idle_ratio]"
