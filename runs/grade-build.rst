@@ -1,0 +1,105 @@
+The 1.1 GHz grade, first build
+==============================
+
+The grade is built by the stage targets of ``flow/grade.mk`` (``make
+grade-place``, ``grade-cts``, ``grade-route``, ``grade-final``,
+``grade-views``) from a copy of release 1.2's doubly patched sources in
+build/1100mhz, at a core period of 909 ps. Placement ran on 4 threads and the
+back end on 8. The outline, pins, macro row and power grid come from the
+same scripts as release 1.0's.
+
+Placement
+---------
+
+The grade's placement hook fixed 35 output registers of the override beside
+the east pins and 52 capture registers of both streams beside the west pins
+while global placement ran, found by tracing each stream port's net to its
+flop (``flow/grade/port_registers.tcl``). The first attempt at 8 threads
+stopped without a message in the timing-driven step after its buffer removal
+pass. The same stage with the same inputs ran to the end on 4 threads twice,
+so placement is pinned at 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placed design (ideal clocks, SS)
+     - Grade at 909 ps
+   * - Setup WNS, TNS
+     - +6.1 ps, 0
+   * - Cells, utilization
+     - 48,947, 50.50%
+   * - Cells in LVT
+     - 7,971 (flops and clock gates)
+
+Clock tree
+----------
+
+Trial 1 took power out of the ungated network with a BUFx12f at the clock
+pin and ICGx3 root gates, in place of release 1.0's BUFx24 and ICGx8DC, and
+ICGx3 capture gates on the free-running net (``flow/grade/clock_power.tcl``).
+An ICGx8DC's clock pin carries 6.2 fF against an ICGx3's 2.3 fF, and the
+root net of release 1.2 carries 50 fF. The weaker root put the SAD lanes'
+latest register, which sets the insertion delay, 19 ps later at SS than
+release 1.0's tree at the same stage (391.3 against 372.3 ps), where release
+1.0's routed insertion is 339.6 ps of the 350 ps allowed. Trial 1 was stopped
+at the start of routing, and trial 2 keeps release 1.0's root buffer and root
+gates and swaps only the nine capture gates. The capture gates are then
+balanced again on the free-running net, which added no delay buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock tree stage, estimated at SS
+     - Release 1.0 (rebuilt)
+     - Grade trial 1
+     - Grade trial 2
+   * - Root buffer, root gates
+     - BUFx24, ICGx8DC
+     - BUFx12f, ICGx3
+     - BUFx24, ICGx8DC
+   * - Balanced to (lanes' latest register)
+     - 372.3 ps
+     - 391.3 ps
+     - 374.2 ps
+   * - Core clock latency after repair
+     - 319.0 to 385.9 ps
+     - 324.8 to 402.1 ps
+     - 299.0 to 374.8 ps
+   * - Setup WNS after repair (SS)
+     - +55.7 ps at 1,000 ps
+     - +10.5 ps
+     - +14.2 ps
+   * - Hold WNS after repair (SS, FF)
+     - +12.1, +3.1 ps
+     - +25.0, +9.5 ps
+     - +15.6, +7.8 ps
+
+After repair, trial 2 has 4 logic cells and 575 buffers in LVT, against none
+and 570 in release 1.0's tree stage, so repair at 909 ps added almost no LVT
+leakage. No m_mv output path is among the five worst at this stage. The worst
+end at an SRAM address (+14.2 ps) and in the tracker and the minimum tree.
+
+Global route
+------------
+
+Trial 2 at global route, from ``reports/route.rpt``::
+
+    global route ss setup wns -23.0 tns -166.1 hold wns 19.2 tns 0.0
+    global route ff setup wns 240.4 tns 0.0 hold wns -0.0 tns -0.0
+    ring hold padding: 12 cells
+    repaired ss setup wns 10.1 tns 0.0 hold wns 20.1 tns 0.0
+    repaired ff setup wns 240.4 tns 0.0 hold wns 15.0 tns 0.0
+
+Detailed routing started from there, with no overflow.
+
+Power on the clock tree
+-----------------------
+
+The power estimate on the clock tree's database (``make grade-power-cts``)
+first stopped on a wrong period: the constraints now set ``core_period`` in ps
+in the same Tcl scope in which the power script kept the configured period in
+ns, and its check read 0.909 ns against 909 ns. The script's variable was
+renamed. The run after the fix ended with an empty power.log while both
+detailed routes held 21 GB each and 3 GB of the 47 were left. No kernel
+record of the cause could be read, and memory is the likely one, so the
+estimate waits until a route ends.
