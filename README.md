@@ -9,8 +9,17 @@ with a register ring on its own 100 MHz clock.
 
 ![Release 1.2, placement density](runs/eco2-clean.png)
 
-The newest release is **1.2**, release 1.1's layout with a functional ECO
-that folds frame ends which arrive while a table write waits. It is **not
+Release 1.3 is a 1.1 GHz grade of release 1.2's function for the same slot
+(outline, pins, macro row and grid unchanged), built from synthesis at a
+909 ps core period in build/1100mhz (`make grade-views`,
+signoff/band_detector_1100mhz.toml). It is **not built to GDS yet and not
+signed off**. Release 1.2's final database misses 909 ps by 12.1 ps on 21
+endpoints (runs/grade-failing.rst). The grade's own layout reached detailed
+routing with +10.1 ps of setup at SS after repair at global route
+(runs/grade-build.rst). Releases 1.0 to 1.2 below form the 1.0 GHz grade.
+
+The newest release of the 1.0 GHz grade is **1.2**, release 1.1's layout
+with a functional ECO that folds frame ends which arrive while a table write waits. It is **not
 signed off**: its mutant draw catches 25 of 30 (26 needed). Release 1.1 is
 the last release with SIGNOFF PASS. The history of each release is in
 `doc/release_notes.rst`.
@@ -85,8 +94,9 @@ and which the project needs.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the landing checks (`make test`) |
-| `make test` | sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement, the floorplan and scan check, and `signoff run --early` |
-| `make signoff` | all three releases from a clean checkout to GDS, their sign-offs with `--record`, the project's scripts on every final database, and the released checksums |
+| `make test` | sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement, the floorplan and scan check, `signoff run --early`, and the grade's lock, design and bench checks at 0.909 ns |
+| `make signoff` | all four releases from a clean checkout to GDS, the grade beside release 1.0, their sign-offs with `--record`, the project's scripts on every final database, the grade's ring-input hold and Liberty checks, and the checksums of releases 1.0 to 1.2 |
+| `make grade-failing` | release 1.2's final database timed at 909 ps, its failing endpoints by group |
 | `make -f tb/tb.mk bench` | the twelve bench runs in Verilator, at design.json's period or `PERIOD_NS=` |
 | `make power POWER_DB=...` | the idle, partial-load and full-load power figures |
 | `make targets`, `make scan-shift`, `make xcheck` | insertion, skew, SLVT share, gated flops and outline; a shift through all 16 chains; the four-state reset check |
