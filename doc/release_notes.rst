@@ -1,8 +1,8 @@
 Release notes
 =============
 
-The block has three releases at 1.0 GHz. Release 1.0 is the layout of the
-RTL freeze. Releases 1.1 and 1.2 are functional ECOs, each made as a patch
+The block has three releases at 1.0 GHz and a 1.1 GHz grade in progress.
+Release 1.0 is the layout of the RTL freeze. Releases 1.1 and 1.2 are functional ECOs, each made as a patch
 to a copy of the sources and a scripted stage on a copy of the release
 before's final database, so that ``make`` still rebuilds every earlier
 release to its released checksum. Each release has its own sign-off
@@ -31,6 +31,48 @@ configuration with the same locked limits.
      - band_detector_eco2
      - SIGNOFF OPEN, mutants 25 of 30
      - eco2-clean, eco2-release-check, mutant-patience
+
+Release 1.3, the 1.1 GHz grade
+------------------------------
+
+Release 1.3 is release 1.2's function built again from synthesis for a
+chip variant that runs core_clk at 1.1 GHz (909 ps in func), in the same
+slot. The outline, the pins and their order, the macro row and the power
+grid are those of releases 1.0 to 1.2, and sign-off's frozen check holds the
+ports, pins, pin order and outline to release 1.2's final database. Every
+other target of the specification stands, with the port budgets at their
+absolute values (400, 450 and 550 ps, ring 4.0 ns) and insertion and skew at
+350 and 80 ps. It is not built to GDS yet and not signed off.
+
+The stage scripts and the constraints take the core period
+(``CORE_PERIOD_PS``, 1,000 ps by default) and the build folder as settings,
+and the grade's own steps are hooks in ``flow/grade`` that release 1.0's
+build leaves empty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Grade
+     - Releases 1.0 to 1.2
+   * - Core period, crossings' bound, scan ports
+     - 909, 909 and 454.5 ps
+     - 1,000, 1,000 and 500 ps
+   * - Port registers
+     - fixed beside their pins during global placement
+     - placed by the placer
+   * - Repair cells
+     - RVT and LVT
+     - RVT
+   * - Capture gates on the free-running clock
+     - ICGx3
+     - ICGx4DC
+   * - Ring inputs' hold
+     - repaired in the hold round for a driver with no delay
+     - release 1.1's ECO buffers
+   * - Liberty
+     - ``eco/liberty.tcl``
+     - ``flow/views.tcl`` (1.0), ``eco/liberty.tcl`` (1.1, 1.2)
 
 Release 1.2
 -----------
