@@ -90,7 +90,11 @@ Trial 2 at global route, from ``reports/route.rpt``::
     repaired ss setup wns 10.1 tns 0.0 hold wns 20.1 tns 0.0
     repaired ff setup wns 240.4 tns 0.0 hold wns 15.0 tns 0.0
 
-Detailed routing started from there, with no overflow.
+Detailed routing started from there, with no overflow, and ended after 1 h
+36 min on 8 threads (12,279 violations after the first pass, 0 after the
+last)::
+
+    router markers 0, antenna violations 0
 
 Power on the clock tree
 -----------------------
@@ -101,5 +105,37 @@ in the same Tcl scope in which the power script kept the configured period in
 ns, and its check read 0.909 ns against 909 ns. The script's variable was
 renamed. The run after the fix ended with an empty power.log while both
 detailed routes held 21 GB each and 3 GB of the 47 were left. No kernel
-record of the cause could be read, and memory is the likely one, so the
-estimate waits until a route ends.
+record of the cause could be read, and memory is the likely one, so it ran
+again once the grade's route had ended (ceb27af). Its wires are placement
+estimates, so it is compared here with release 1.2's routed figures at
+1.0 GHz only as a guide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (TT)
+     - Grade at 1.1 GHz, clock tree stage
+     - Release 1.2 at 1.0 GHz, final
+   * - Idle
+     - 224.9 µW, 13.8% (limit 15%)
+     - 221.3 µW, 14.1%
+   * - Partial load
+     - 876.1 µW, 53.9% (limit 60%)
+     - 849.5 µW, 54.1%
+   * - Full load
+     - 1,625.5 µW
+     - 1,570.5 µW
+   * - Leakage (LVT)
+     - 33.5 µW (27.5)
+     - 33.3 µW (27.5)
+   * - Clock network in idle
+     - 154.3 µW
+     - 154.2 µW
+   * - Clock gates on the ungated clocks
+     - 10.9 µW
+     - 15.4 µW
+
+The ungated network costs the same at 1.1 GHz as release 1.2's at 1.0 GHz,
+about 9% less a cycle, and 0.85 × 33.5 + 0.835 × 154.3 = 157 µW is within
+the 168 µW that the plan gives for idle. Repair added no LVT leakage worth
+counting. The final figures come from the routed database.
