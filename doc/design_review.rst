@@ -340,14 +340,16 @@ status gives the result and the commit or run that produced it.
      - The grade's flow repairs the ring inputs' hold and writes its Liberty
        with the corrected writer.
      - both checks on the grade's final database
-     - open: the grade is not built yet
+     - open: the grade's final database is being built
    * - G3
      - The grade's idle budget needs an 8% cut of the ungated clock network.
      - medium
      - 0.85 × leakage + 0.835 × ungated-network power at most about 168 µW
        at 1.1 GHz and TT.
      - the three power figures of the grade, placed and final
-     - open: the grade is not built yet
+     - estimate passes: idle 13.8% and partial load 53.9% on the grade's
+       clock tree stage at 1.1 GHz, 0.85 × 33.5 + 0.835 × 154.3 = 157 µW
+       (runs/grade-build.rst); open for the final database
    * - G4
      - Frame periods in cycles would enter a formula in ns, and the idle
        ratio would read 16.4% against a true 15.1% at 0.909 ns.
