@@ -139,3 +139,19 @@ The ungated network costs the same at 1.1 GHz as release 1.2's at 1.0 GHz,
 about 9% less a cycle, and 0.85 × 33.5 + 0.835 × 154.3 = 157 µW is within
 the 168 µW that the plan gives for idle. Repair added no LVT leakage worth
 counting. The final figures come from the routed database.
+
+Mutant draw
+-----------
+
+Before the grade's full sign-off, its mutant draw ran alone
+(``signoff run signoff/band_detector_1100mhz.toml --only mutants -j 3``, at
+lowered priority beside both ECO rounds, 2,372 s), with the bench at
+0.909 ns::
+
+    fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+The survivors are release 1.2's: 5, 7, 18, 26 and 29 over all modules, 95
+and 111 in control. Survivor 7's set-aside analysis again ran under
+``prlimit --cpu=15`` and stopped in pdr at frame 2 (8.5 s into pdr), with an
+empty proof log. The grade's row in signoff/pending therefore follows
+band_detector_eco2's.
