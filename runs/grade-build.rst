@@ -155,3 +155,23 @@ and 111 in control. Survivor 7's set-aside analysis again ran under
 ``prlimit --cpu=15`` and stopped in pdr at frame 2 (8.5 s into pdr), with an
 empty proof log. The grade's row in signoff/pending therefore follows
 band_detector_eco2's.
+
+Hold round and final database
+-----------------------------
+
+On the routed and extracted database the grade read +23.2 ps of setup at SS
+at 909 ps, and +2.2 and +5.1 ps of hold at SS and FF. The hold round
+(``make grade-final``) added 26 hold buffers and routed 52 nets again. Its
+ring-input hook found every ring input already past its margin (up to
+10.8 ps of driving-cell delay and 10 ps more), so it added no cell::
+
+    ring inputs: 9 ports, up to 10.8 ps from the driving cell, 0 register inputs short
+    after    ss setup     23.2  hold     17.0   ff setup    224.1  hold     10.1
+    router markers 0, antenna violations 0
+
+The final database (sha256 c7d3397353a8) was written at 20:04 on 28
+December, 3 h 57 min after synthesis began, with trial 1 of the clock tree
+and the stopped routing inside that time. Its placement density shows one
+dense patch north-west of the centre, which routed without a marker.
+
+.. image:: grade-final.png
