@@ -12,6 +12,39 @@ route-early-lift, read with OpenROAD and OpenSTA. The clean run of release
 1.0 (release-clean) rebuilt the same database, byte for byte. Its timing figures rest on
 the typical-only SRAM views and are therefore estimates.
 
+Release 1.3, the 1.1 GHz grade
+------------------------------
+
+Release 1.3 drops into the same slot for a chip that runs core_clk at
+1.1 GHz (909 ps). The outline, the pins, their order and the LEF's pin
+shapes are release 1.2's, which sign-off's frozen check compares. The
+function and the ports' behaviour are release 1.2's. The layout is new, so
+every view differs. It is not signed off. The figures below are those of its
+first final database (sha256 c7d3397353a8, runs/grade-build.rst) and of its
+views as ``make grade-views`` wrote them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Grade against release 1.2
+   * - core_clk in func
+     - 909 ps, with the same 30 ps setup and 8 ps hold uncertainty. Shift
+       stays at 10 ns on both clocks, and ring_clk at 100 MHz.
+   * - Port budgets
+     - unchanged in ps: 400 ps on s_video, 450 ps on s_mv, 550 ps on m_mv,
+       4.0 ns on the ring. Scan and test ports take half the period,
+       454.5 ps.
+   * - Clock-to-output, m_mv_tdata[0] at the smallest load
+     - 428.8 ps at SS and 249.1 ps at FF, against 549.5 and 308.7 ps, since
+       the override's output registers stand beside the east pins
+   * - Liberty
+     - written by ``eco/liberty.tcl``, without the constraints' driving cell
+       and output load, one corner a session
+   * - Insertion and skew at SS
+     - 343.0 ps and 84.5 ps (skew over the specification's 80 ps, listed in
+       signoff/pending)
+
 Release 1.2
 -----------
 
