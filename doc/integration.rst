@@ -16,8 +16,8 @@ Release 1.3, the 1.1 GHz grade
 ------------------------------
 
 Release 1.3 drops into the same slot for a chip that runs core_clk at
-1.1 GHz (909 ps). The outline, the pins, their order and the LEF's pin
-shapes are release 1.2's, which sign-off's frozen check compares. The
+1.1 GHz (909 ps). The outline, the pins and their order are release 1.2's,
+which sign-off's frozen check compares. The
 function and the ports' behaviour are release 1.2's. The layout is new, so
 every view differs. It is not signed off. The figures below are those of its
 first final database (sha256 c7d3397353a8, runs/grade-build.rst) and of its
