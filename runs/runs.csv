@@ -51,3 +51,8 @@ bench-period,"70d5eac and 1a55a4d; twelve bench runs of all three releases at 1.
 signoff-recheck,"project folder at 1a55a4d (release 1.0) and 08fe3b2; full sign-off with --record of f94662833c26, patience 20",release 1.0 sign-off,0.0647,0.000,0.0063 (FF),0 (sign-off routing),0 (sign-off drc),7778
 signoff-recheck,"project folder at 08fe3b2; full sign-off with --record of bc9ff1c6a66c, patience 20",release 1.1 sign-off,0.0649,0.000,0.0093 (FF),0 (sign-off routing),0 (sign-off drc),7779
 signoff-recheck,"project folder at 08fe3b2; full sign-off with --record of 13f8876925b1, patience 20",release 1.2 sign-off,0.0789,0.000,0.0093 (FF),0 (sign-off routing),0 (sign-off drc),7779
+grade-failing,"release 1.2's final database 13f8876925b1 timed at 909 ps with its SPEF at SS (make grade-failing, fd031bf)",timing only,-0.0121,-0.0943,,,,
+grade-build,"1.1 GHz grade at 909 ps from release 1.2's patched copy; port registers fixed beside their pins (fd031bf), placement on 4 threads",placement,0.0061,0.000,,,,7082
+grade-build,"same placement; clock tree trial 1, BUFx12f root buffer and ICGx3 root and capture gates (stopped at the start of routing)",clock tree,0.0105,0.000,0.0095 (FF),,,
+grade-build,"same placement; clock tree trial 2, release 1.0's root, ICGx3 capture gates (5225466)",global route and repair,0.0101,0.000,0.0150 (FF),0 (route),,
+grade-build,"trial 2; detailed route, hold round and fill (make grade-final), final database c7d3397353a8",ECO and sign-off,0.0232,0.000,0.0101 (FF),0 (route),0 (router),
