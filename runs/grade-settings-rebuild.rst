@@ -30,17 +30,17 @@ Every stage from synthesis on reported changed inputs and ran again.
      - f94662833c26
      - 20:15
    * - 1.1
-     - (running at the end of this session)
      - bc9ff1c6a66c
-     -
+     - bc9ff1c6a66c
+     - 20:31
    * - 1.2
      - (not reached)
      - 13f8876925b1
      -
 
-Release 1.0 came out byte for byte as released. Release 1.1's ECO stage
-was running when this record was written, and release 1.2's had not started,
-so their checksums stay to be shown, by this folder or by the clean run.
+Releases 1.0 and 1.1 came out byte for byte as released. Release 1.2's ECO
+stage had not ended when this record was written, so its checksum stays to
+be shown, by this folder or by the clean run.
 
 Two faults were found on the way. A make in the project's root exports
 ``BUILD_DIR``, and the grade's first synthesis, started from the root in
