@@ -170,8 +170,32 @@ ring-input hook found every ring input already past its margin (up to
     router markers 0, antenna violations 0
 
 The final database (sha256 c7d3397353a8) was written at 20:04 on 28
-December, 3 h 57 min after synthesis began, with trial 1 of the clock tree
+December, about four hours after synthesis began, with trial 1 of the clock tree
 and the stopped routing inside that time. Its placement density shows one
 dense patch north-west of the centre, which routed without a marker.
 
 .. image:: grade-final.png
+
+Sign-off
+--------
+
+``signoff run signoff/band_detector_1100mhz.toml -j 8 --record`` read the
+final database from 20:07 to 20:44 on 28 December (project folder at
+26c0191, beside release 1.1's rebuild and the project's scripts). 27 checks
+passed, among them slack (+23.2 ps setup, +10.1 ps hold), corners, frozen
+(ports, pins, pin order and outline equal to release 1.2's), routing, drc,
+lvs, ir, power, gatesim and bench at 0.909 ns. Mutants stand open on their
+listed row. The verdict was SIGNOFF FAIL on the clocks check alone::
+
+    fail port_skew/func/SS/core_clk: 0.052481 ns (at most 0.04545), u_edge_unit/capture_pixels[1]$_DFF_P_/CLK at 0.2495, mean 0.302; 52 of 119 port registers over
+    fail slew/func/TT: 69.698 ps (at most 60), u_ring_reset.stage2$_DFF_PN0_/CLK; 42 of 7867 pins over
+    fail slew/shift/TT: 69.698 ps (at most 60), u_ring_reset.stage2$_DFF_PN0_/CLK; 42 of 7867 pins over
+
+``make grade-scripts`` found the same early branches as core_clk skew at SS
+(84.5 ps against 80, insertion 343.0 ps), while TT and FF passed (66.6 and
+65.0 ps). Both misses are listed in signoff/pending as the first attempt.
+The port registers beside the west pins are clocked up to 52 ps before the
+port registers' mean, so the next clock tree trial balances their branches
+to that mean, and it looks for the cause of the TT slew at the ring reset
+synchronizer, which release 1.2 did not show (57.2 ps at most). No
+``--release`` run was made, since two rows are open.

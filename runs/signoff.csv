@@ -17,6 +17,24 @@ band_detector,setup_slack_ns,0.064748
 band_detector,synth_cells,47428
 band_detector,timed_endpoints,33657
 band_detector,wire_length_um,315012
+band_detector_1100mhz,bench_band_update_cycles,241
+band_detector_1100mhz,bench_override_cycles,4
+band_detector_1100mhz,bench_pixels_per_cycle,2
+band_detector_1100mhz,bench_window_end_ns,5.68159e+06
+band_detector_1100mhz,bench_window_start_ns,1.05316e+06
+band_detector_1100mhz,cell_area_um2,7830.26
+band_detector_1100mhz,core_area_um2,30711.8
+band_detector_1100mhz,die_area_um2,32264.5
+band_detector_1100mhz,excepted_endpoints,3794
+band_detector_1100mhz,exceptions,16
+band_detector_1100mhz,hold_slack_ns,0.01011
+band_detector_1100mhz,max_delays_ns,11.909
+band_detector_1100mhz,period_ns,0.909
+band_detector_1100mhz,power_mw,27.2234
+band_detector_1100mhz,setup_slack_ns,0.023222
+band_detector_1100mhz,synth_cells,47230
+band_detector_1100mhz,timed_endpoints,33661
+band_detector_1100mhz,wire_length_um,336125
 band_detector_eco1,bench_band_update_cycles,241
 band_detector_eco1,bench_override_cycles,4
 band_detector_eco1,bench_pixels_per_cycle,2
