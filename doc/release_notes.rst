@@ -371,3 +371,9 @@ HOME, took:
    * - 84d55eb
      - 15 min 4 s
      - otherwise idle, pending rows after the third mutant attempt
+   * - 26c0191
+     - 31 min 14 s
+     - at lowered priority beside the grade's sign-off and scripts and
+       release 1.1's rebuild, with the grade's lock, design and bench checks
+       added; an earlier start beside two detailed routes was ended for
+       memory in the bench lane

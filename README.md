@@ -12,15 +12,19 @@ with a register ring on its own 100 MHz clock.
 Release 1.3 is a 1.1 GHz grade of release 1.2's function for the same slot
 (outline, pins, macro row and grid unchanged), built from synthesis at a
 909 ps core period in build/1100mhz (`make grade-views`,
-signoff/band_detector_1100mhz.toml). It is **not built to GDS yet and not
-signed off**. Release 1.2's final database misses 909 ps by 12.1 ps on 21
-endpoints (runs/grade-failing.rst). The grade's own layout reached detailed
-routing with +10.1 ps of setup at SS after repair at global route
-(runs/grade-build.rst). Releases 1.0 to 1.2 below form the 1.0 GHz grade.
+signoff/band_detector_1100mhz.toml). It is built to GDS but **not signed
+off**. Release 1.2's final database misses 909 ps by 12.1 ps on 21
+endpoints (runs/grade-failing.rst). The grade's first final database
+(c7d3397353a8, runs/grade-build.rst) meets setup (+23.2 ps) and hold
+(+10.1 ps) at 909 ps and passes 27 of sign-off's checks, drc, lvs, ir and
+frozen among them, but its clocks miss port skew (52.5 ps against 45.45),
+clock slew at TT (69.7 ps against 60) and skew (84.5 ps against 80), and its
+mutant row is release 1.2's. Releases 1.0 to 1.2 below form the 1.0 GHz
+grade.
 
 The newest release of the 1.0 GHz grade is **1.2**, release 1.1's layout
-with a functional ECO that folds frame ends which arrive while a table write waits. It is **not
-signed off**: its mutant draw catches 25 of 30 (26 needed). Release 1.1 is
+with a functional ECO that folds frame ends which arrive while a table
+write waits. It is **not signed off**: its mutant draw catches 25 of 30 (26 needed). Release 1.1 is
 the last release with SIGNOFF PASS. The history of each release is in
 `doc/release_notes.rst`.
 
@@ -104,6 +108,8 @@ and which the project needs.
 
 Each project check has a `-fails` target that shows it failing on a bad
 input. `build/` holds every result and is rebuilt from the committed files.
-The latest CI dry run, of 84d55eb from a clean clone with an empty HOME on
-an otherwise idle machine, passed in 15 minutes 4 s; earlier runs are in
-the release notes.
+The latest CI dry run on an otherwise idle machine, of 84d55eb from a clean
+clone with an empty HOME, passed in 15 minutes 4 s. With the grade's
+checks added, 26c0191 passed in 31 minutes 14 s at lowered priority beside
+the grade's sign-off and release 1.1's rebuild, so its time on an idle
+machine is still to be measured; the runs are in the release notes.
