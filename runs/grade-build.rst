@@ -196,6 +196,12 @@ listed row. The verdict was SIGNOFF FAIL on the clocks check alone::
 65.0 ps). Both misses are listed in signoff/pending as the first attempt.
 The port registers beside the west pins are clocked up to 52 ps before the
 port registers' mean, so the next clock tree trial balances their branches
-to that mean, and it looks for the cause of the TT slew at the ring reset
-synchronizer, which release 1.2 did not show (57.2 ps at most). No
+to that mean. The TT slew, which release 1.2 did not show (57.2 ps at
+most), was read on the final database with OpenSTA at TT: the 42 pins hang
+on three kinds of leaf, the ring_clk register leaf
+``clkbuf_1_1__f_ring_clk_regs`` (BUFx6f, 12 flops, 69.7 ps) and the edge
+unit's leaves of ``buffer_write_data`` below gate ``_1657_`` (BUFx24, the
+largest size the tree stage gives, 10 to 20 flops, 68.5 ps). Those flops now
+lie between the capture registers at the west pins and the line buffers, so
+the next trial gives such leaves smaller clusters. No
 ``--release`` run was made, since two rows are open.
