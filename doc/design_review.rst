@@ -340,7 +340,10 @@ status gives the result and the commit or run that produced it.
      - The grade's flow repairs the ring inputs' hold and writes its Liberty
        with the corrected writer.
      - both checks on the grade's final database
-     - open: the grade's final database is being built
+     - passes on the grade's first final database c7d3397353a8: ring-input
+       hold +15.4 ps in func and +20.7 ps in shift at FF with an ideal
+       driver, Liberty within tolerance at SS and FF (runs/grade-build.rst);
+       the clean run is still to come
    * - G3
      - The grade's idle budget needs an 8% cut of the ungated clock network.
      - medium
@@ -349,7 +352,8 @@ status gives the result and the commit or run that produced it.
      - the three power figures of the grade, placed and final
      - estimate passes: idle 13.8% and partial load 53.9% on the grade's
        clock tree stage at 1.1 GHz, 0.85 × 33.5 + 0.835 × 154.3 = 157 µW
-       (runs/grade-build.rst); open for the final database
+       (runs/grade-build.rst); final database idle 13.6% and partial load
+       53.8%, 0.85 × 33.5 + 0.835 × 143.9 = 148.7 µW
    * - G4
      - Frame periods in cycles would enter a formula in ns, and the idle
        ratio would read 16.4% against a true 15.1% at 0.909 ns.
@@ -370,4 +374,6 @@ status gives the result and the commit or run that produced it.
        13f8876925b1 beside the other two.
      - releases 1.0 to 1.2 rebuilt after the period became a setting, and
        the clean run's checksums
-     - open: the rebuild is running
+     - passes: releases 1.0 to 1.2 rebuilt to f94662833c26, bc9ff1c6a66c
+       and 13f8876925b1 after the change (runs/grade-settings-rebuild.rst);
+       the clean run is still to come

@@ -205,3 +205,42 @@ largest size the tree stage gives, 10 to 20 flops, 68.5 ps). Those flops now
 lie between the capture registers at the west pins and the line buffers, so
 the next trial gives such leaves smaller clusters. No
 ``--release`` run was made, since two rows are open.
+
+Project scripts on the final database
+-------------------------------------
+
+``make grade-scripts`` (ending at 21:01) passed the scan shift through all
+16 chains, the four-state reset check, the ring-input hold check with an
+ideal driver and the Liberty comparison, and failed the skew target above::
+
+    PASS ring_hold_func: worst ring_in hold slack +15.4 ps at ring_in_data[1] (u_register_ring/ring_config[49]$_SDFF_PN0_/D) at FF with an ideal driver, +21.2 ps at ring_in_data[1] with BUFx4
+    PASS ring_hold_shift: worst ring_in hold slack +20.7 ps at ring_in_valid (u_register_ring/byte_index[0]$_SDFFCE_PP0P_/D) at FF with an ideal driver
+    PASS liberty_compare_ss: 556 port figures at SS, 10 fF on outputs, worst -2.30 ps (scan_out[15] transition fall)
+    PASS liberty_compare_ff: 556 port figures at FF, 10 fF on outputs, worst -1.01 ps (scan_out[15] transition fall)
+
+Power on the routed database at 1.1 GHz and TT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Clock tree stage
+     - Final
+   * - Idle
+     - 224.9 µW, 13.8%
+     - 214.6 µW, 13.6% (limit 15%)
+   * - Partial load
+     - 876.1 µW, 53.9%
+     - 846.3 µW, 53.8% (limit 60%)
+   * - Full load
+     - 1,625.5 µW
+     - 1,573.6 µW
+   * - Leakage
+     - 33.5 µW
+     - 33.5 µW
+   * - Clock network in idle
+     - 154.3 µW
+     - 143.9 µW
+
+On the final database 0.85 × 33.5 + 0.835 × 143.9 = 148.7 µW, within the
+plan's 168 µW.

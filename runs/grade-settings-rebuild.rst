@@ -34,13 +34,13 @@ Every stage from synthesis on reported changed inputs and ran again.
      - bc9ff1c6a66c
      - 20:31
    * - 1.2
-     - (not reached)
      - 13f8876925b1
-     -
+     - 13f8876925b1
+     - 20:53
 
-Releases 1.0 and 1.1 came out byte for byte as released. Release 1.2's ECO
-stage had not ended when this record was written, so its checksum stays to
-be shown, by this folder or by the clean run.
+All three releases came out byte for byte as released, 4 h 54 min after the
+start. The clean run from an empty folder, which also checks them, is still
+to be made.
 
 Two faults were found on the way. A make in the project's root exports
 ``BUILD_DIR``, and the grade's first synthesis, started from the root in
