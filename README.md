@@ -19,8 +19,12 @@ endpoints (runs/grade-failing.rst). The grade's first final database
 (+10.1 ps) at 909 ps and passes 27 of sign-off's checks, drc, lvs, ir and
 frozen among them, but its clocks miss port skew (52.5 ps against 45.45),
 clock slew at TT (69.7 ps against 60) and skew (84.5 ps against 80), and its
-mutant row is release 1.2's. Releases 1.0 to 1.2 below form the 1.0 GHz
-grade.
+mutant row is release 1.2's. At 1.1 GHz its idle and partial-load power are
+13.6% and 53.8% of 1,573.6 µW, and its ring inputs keep +15.4 ps of hold at
+FF with an ideal driver. Releases 1.0 to 1.2 were rebuilt to their
+checksums after the period became a setting
+(runs/grade-settings-rebuild.rst). Releases 1.0 to 1.2 below form the
+1.0 GHz grade.
 
 The newest release of the 1.0 GHz grade is **1.2**, release 1.1's layout
 with a functional ECO that folds frame ends which arrive while a table
