@@ -150,7 +150,10 @@ register clock pin from an ideal clock edge. ``make targets`` gives 339.6 ps
 for the same pin because it includes the constraints' BUFx4 driver on the
 clock port. An integrator times the block with the Liberty arcs and the
 chip's own driver, and holds 339.6 ps against the 350 ps limit only where
-the chip drives core_clk with a BUFx4 or weaker (runs/eco1-findings.rst).
+the chip drives core_clk with a BUFx4 or stronger. The arcs are scalars and
+leave out the delay that a slower edge than the BUFx4's adds in the block's
+root buffer (*Ring-input hold and the Liberty view before release 1.1*, Clock
+tree paths).
 
 Clocks
 ------
@@ -262,12 +265,12 @@ The motion estimator must keep two timing rules:
 
 * Every vector of a block row that belongs to a band arrives at least 2,500
   core_clk cycles after the last beat of that band's last luma row.
-* The field of frame N starts after luma frame N has started and before luma
-  frame N + 1 starts, and ends before luma frame N + 2 starts.
+* The field of frame N starts after row 0 of luma frame N has ended and
+  before luma frame N + 1 starts, and ends before luma frame N + 2 starts.
 
 A block row belongs to a band as *Band detector interface*, Vector override,
 defines. The block does not check either rule. A vector that arrives too early
-is decided on the lock and speed that the band had before its update.
+may be decided on the lock and speed from before or after the band's update.
 
 Register ring
 -------------

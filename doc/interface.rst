@@ -223,7 +223,9 @@ At a valid measurement, if the slot has no speed yet (it was cleared since its
 last valid measurement), v becomes m and the measurement agrees. Otherwise it
 agrees when \|m - v\| is at most AGREE_THRESHOLD (with v before the update),
 and v becomes v + floor((m - v + 2) / 4). An invalid measurement leaves v
-alone and disagrees. The speed changes as soon as the measurement ends.
+alone and disagrees. A measurement ends, and v takes its new value, 100 to 125
+core_clk cycles after the slot's last bin (its last beat, or the 1,920th beat
+of a longer line).
 
 Lock and misses are counted once per frame, at the end of the frame. A frame is
 agreeing for a slot when its band was found and its measurement in that frame
@@ -244,7 +246,8 @@ Stream errors
      - Detected at
      - Effect
    * - Overlong line
-     - the 1,921st beat of a line
+     - the 1,921st beat of a line, also after a length change has stopped the
+       frame
      - Beats after the 1,920th are dropped. The frame is otherwise processed.
    * - Length change
      - a tlast on one of the first L - 1 beats of a line, or an L-th beat
@@ -252,7 +255,8 @@ Stream errors
      - The error rule below
    * - Early frame
      - a tuser before the frame has reached the height of the previous frame,
-       or in the middle of a line (not in the first frame after a reset)
+       or in the middle of a line (neither applies to the first frame after a
+       core reset)
      - The error rule below
 
 A length change stops the frame at the beat where it is seen. That beat, its
@@ -294,8 +298,7 @@ its first vector. A vector (vx, vy) in a block row whose slot is locked, with
 override enabled, is replaced by (v, 0) when \|vx - v\| + \|vy\| is greater than
 OVERRIDE_THRESHOLD. Every other vector passes unchanged. Every vector leaves
 m_mv four cycles after it entered, with its tuser and tlast. While m_mv_tvalid
-is low, m_mv_tdata, m_mv_tuser and m_mv_tlast hold their last values. They are
-zero after a core reset.
+is low, m_mv_tdata, m_mv_tuser and m_mv_tlast hold their last values.
 
 Lock and speed are read from the tracker as they stand at the lookup. Once the
 luma frame in which the field started has ended and its end-of-frame count has
@@ -412,8 +415,9 @@ hold for the whole frame that this tuser begins. Beats of the previous frame
 that are still in the pipeline keep the settings of their own frame.
 AGREE_THRESHOLD applies to every measurement that ends after the frame start,
 including a measurement of the previous frame's last rows that is still
-running. The vector override takes its two settings at s_mv_tuser (see Vector
-override).
+running. For a frame start inside the window in which a measurement ends (see
+Tracker), either threshold may apply to that measurement. The vector override
+takes its two settings at s_mv_tuser (see Vector override).
 
 When DETECTOR_ENABLE is low in a frame, no row is counted, no band is found,
 nothing is measured, and at the end of the frame every slot is freed, even in a
@@ -463,7 +467,8 @@ A read of several registers can span two snapshots, which FRAME_COUNT shows.
    * - 0x24 + 8n
      - SLOT_SPEED
      - [7:0] and, at + 1, [15:8]
-     - Speed v, two's complement, quarter pixels
+     - Speed v, two's complement, quarter pixels (0 until the slot's first
+       valid measurement)
    * - 0x26 + 8n
      - SLOT_STATE
      - [0] occupied, [1] locked, [2] profile written in the previous frame,
@@ -533,15 +538,19 @@ third edge on.
    * - core_rst_n
      - 4 core_clk cycles
      - Every core register: band table, trackers, stored-profile flags, the
-       override pipeline (m_mv_tvalid falls), the core's configuration
-       (reset values), status snapshot state
+       override pipeline, the core's configuration (reset values), status
+       snapshot state. m_mv_tvalid is low from the first core_clk edge that
+       comes at least a setup time after core_rst_n falls, and m_mv_tdata,
+       m_mv_tuser and m_mv_tlast are zero from the second.
      - The ring keeps its registers. It receives one snapshot of the core as
        it stands no sooner than 63 core_clk cycles after the reset ends, and
        sends its configuration when the core asks for it.
    * - ring_rst_n
      - 4 ring_clk cycles
      - Every ring register: configuration (reset values), status registers
-       (zero), packet state
+       (zero), packet state. ring_out_valid and ring_out_data are low from
+       the first ring_clk edge that comes at least a setup time after
+       ring_rst_n falls.
      - The core runs on. When the reset ends the ring sends its
        configuration to the core once, and asks for a snapshot, which the core
        answers by sending its latest snapshot again. Status reads zero until
