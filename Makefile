@@ -11,6 +11,7 @@ CONFIG := signoff/band_detector.toml
 -include scripts/mutants/mutants.mk
 -include eco/eco.mk
 -include eco/eco2.mk
+-include eco/eco3.mk
 -include flow/grade.mk
 
 .PHONY: test test-parts lock bench-signoff early eco1-design signoff signoff-scripts signoff-released signoff-released-eco1 \
@@ -23,7 +24,7 @@ CONFIG := signoff/band_detector.toml
 test:
 	$(MAKE) --no-print-directory -j3 --output-sync=target test-parts
 
-test-parts: lock bench-signoff check-floorplan early eco1-design eco2-bench grade-bench
+test-parts: lock bench-signoff check-floorplan early eco1-design eco2-bench eco3-bench grade-bench
 
 # Release 1.1's copy gets its lock and design checks only, because release
 # 1.2's bench applies release 1.1's patches first. Release 1.1's bench runs
@@ -46,7 +47,7 @@ early: $(PLACE_DB)
 # The 1.1 GHz grade is built from synthesis in build/1100mhz while release
 # 1.0's layout is rebuilt to GDS with its ECO round and hand-off views. Each
 # functional ECO is then built on a copy of the release before it (eco/eco.mk,
-# eco/eco2.mk) while that release's sign-off runs, and the grade's sign-off
+# eco/eco2.mk, eco/eco3.mk) while that release's sign-off runs, and the grade's sign-off
 # comes last. The command runs in full on each and records its figures, and
 # the project's own scripts run on every final database beside it. Each
 # script runs even when one before it fails, and the target fails if any
@@ -81,7 +82,11 @@ signoff:
 	wait $$eco2_build || { status=1; tail -n 30 build/signoff/eco2_build.log; }; \
 	$(MAKE) --no-print-directory signoff-released-eco2 >> build/signoff/released.log 2>&1 || status=1; \
 	$(MAKE) --no-print-directory eco2-scripts > build/signoff/eco2_scripts.log 2>&1 & eco2_scripts=$$!; \
+	$(MAKE) --no-print-directory eco3-final eco3-views eco3-synth > build/signoff/eco3_build.log 2>&1 & eco3_build=$$!; \
 	signoff run $(ECO2_CONFIG) -j 8 --record --out build/signoff/eco2 || status=1; \
+	wait $$eco3_build || { status=1; tail -n 30 build/signoff/eco3_build.log; }; \
+	$(MAKE) --no-print-directory eco3-scripts > build/signoff/eco3_scripts.log 2>&1 & eco3_scripts=$$!; \
+	signoff run $(ECO3_CONFIG) -j 8 --record --out build/signoff/eco3 || status=1; \
 	wait $$grade_build || { status=1; tail -n 30 build/signoff/grade_build.log; }; \
 	$(MAKE) --no-print-directory grade-start >> build/signoff/grade_build.log 2>&1 || status=1; \
 	$(MAKE) --no-print-directory grade-scripts > build/signoff/grade_scripts.log 2>&1 & grade_scripts=$$!; \
@@ -89,13 +94,15 @@ signoff:
 	wait $$scripts || status=1; \
 	wait $$eco1_scripts || status=1; \
 	wait $$eco2_scripts || status=1; \
+	wait $$eco3_scripts || status=1; \
 	wait $$grade_scripts || status=1; \
 	cat build/signoff/scripts.log build/signoff/eco1_scripts.log build/signoff/eco2_scripts.log \
-	  build/signoff/grade_scripts.log; \
+	  build/signoff/eco3_scripts.log build/signoff/grade_scripts.log; \
 	$(MAKE) --no-print-directory signoff-released signoff-released-eco1 signoff-released-eco2 \
 	  >> build/signoff/released.log 2>&1 || status=1; \
 	cat build/signoff/released.log; \
-	sha256sum $(FINAL_DB) $(ECO1_START) $(ECO1_FINAL) $(ECO2_START) $(ECO2_FINAL) $(GRADE_START) $(GRADE_FINAL); \
+	sha256sum $(FINAL_DB) $(ECO1_START) $(ECO1_FINAL) $(ECO2_START) $(ECO2_FINAL) $(ECO3_START) $(ECO3_FINAL) \
+	  $(GRADE_START) $(GRADE_FINAL); \
 	exit $$status
 
 # the released checksums of releases 1.0 to 1.2

@@ -83,8 +83,8 @@ rm -f $(1)/eco/caps.txt; for round in 1 2 3 4; do \
 done; echo "eco2: four rounds found new line ends to cap"; exit 1
 endef
 
-$(eval $(call eco2_stamp,eco,$(ECO2_START) $(ECO2_SCRIPTS)/eco2.tcl $(ECO2_SCRIPTS)/route_check.tcl \
-  $(ECO2_SCRIPTS)/route_check_run.tcl \
+$(eval $(call eco2_stamp,eco,$(ECO2_START) $(ECO2_SCRIPTS)/eco2.tcl $(ECO2_SCRIPTS)/eco_session.tcl \
+  $(ECO2_SCRIPTS)/eco_route.tcl $(ECO2_SCRIPTS)/route_check.tcl $(ECO2_SCRIPTS)/route_check_run.tcl \
   $(FLOW_DIR)/finish.tcl $(SDC_FILES)))
 
 eco2: $(ECO2_DB)
