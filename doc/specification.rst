@@ -122,8 +122,9 @@ The row count thresholds are taken at the end of row 0, from the
 configuration loaded at that frame's start. A merge takes up to 84 cycles from
 the frame end (four matching rounds of 19 cycles, then ranking, assignment and
 the write). The write then waits for any search still running from the ended
-frame, whose result comes 97 to 99 cycles after its last bin, so the new table
-is written within about 110 cycles of the tuser beat. A line has at least
+frame, whose result comes 97 to 99 cycles after its last bin, and for the
+tracker to apply that result, so the new table is written within about 110
+cycles of the tuser beat. A line has at least
 256 beats, so a frame that ends while an earlier frame's table waits has no
 complete line. It is an early frame, which counts for no slot, or a frame
 with the detector off, which frees every slot. One frame end therefore waits
@@ -229,9 +230,10 @@ the table by four cycles. The slot that owns a block row depends only on the
 copied ranges, so it is worked out while the previous block row streams.
 
 Lock and speed are read once, at the block row's first vector. At the first
-table update after the field's tuser, which comes just before the end-of-frame
-count of the field's luma frame, the override saves the lock flag and speed of
-every slot, and the rest of the field uses the saved values. Ownership of
+table update after the field's tuser, which comes after the tracker has applied
+every result of the field's luma frame and just before that frame's
+end-of-frame count, the override saves the lock flag and speed of every slot,
+and the rest of the field uses the saved values. Ownership of
 block rows and the timing rules for the motion estimator are given in *Band
 detector interface*, Vector override.
 
@@ -1067,3 +1069,18 @@ sink or scan cell, and band_tracker is unchanged. The layout change is made
 on release 1.1's final database by ``eco/eco2.tcl``, and its sign-off
 configuration band_detector_eco2, its margins and its records are given in
 runs/eco2-clean.rst, runs/eco2-route.rst and runs/eco2-bench.rst.
+
+Release 1.2.1
+-------------
+
+In release 1.2.1 band_finder's hold also covers a result that the search has
+handed over and the tracker has not yet applied (``eco/eco3_rtl.patch``).
+band_tracker's busy output (update_captured, update_delayed, update_pending
+or staged high) is ORed with search_busy into the hold, because search_busy
+falls with result_valid, the speed changes two gclk_search edges later, and
+the override saves the speeds at the table update. The table is therefore
+written only after every result has been applied, whatever the search gate
+does. The layout change is made on release 1.2's final database by
+``eco/eco3.tcl``: release 1.1's hold gate takes wake_tracker, the same OR
+that synthesis built for the search gate, and release 1.1's count gate,
+then unloaded, is removed. Its sign-off configuration is band_detector_eco3.
