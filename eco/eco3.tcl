@@ -35,13 +35,13 @@ if {$wake_net eq "NULL"} {
   error "no net wake_tracker"
 }
 set wake_driver [lmap iterm [$wake_net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}]
-if {[llength $wake_driver] != 1 || [[[lindex $wake_driver 0] getMaster] getName] ne "INVx1_ASAP7_75t_R"} {
-  error "wake_tracker is not driven by one INVx1_ASAP7_75t_R"
+if {[llength $wake_driver] != 1 || ![string match INVx* [[[lindex $wake_driver 0] getMaster] getName]]} {
+  error "wake_tracker is not driven by one inverter"
 }
 set and_net [[[lindex $wake_driver 0] findITerm A] getNet]
 set and_gate [lmap iterm [$and_net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}]
-if {[llength $and_gate] != 1 || [[[lindex $and_gate 0] getMaster] getName] ne "AND4x1_ASAP7_75t_R"} {
-  error "wake_tracker's inverter is not driven by one AND4x1_ASAP7_75t_R"
+if {[llength $and_gate] != 1 || ![string match AND4x* [[[lindex $and_gate 0] getMaster] getName]]} {
+  error "wake_tracker's inverter is not driven by one AND4"
 }
 set and_inputs [lmap pin {A B C D} {[[lindex $and_gate 0] findITerm $pin] getNet}]
 if {[lsort $and_inputs] ne [lsort $flop_nets]} {
