@@ -3,9 +3,9 @@ ECO3_SCRIPTS := $(patsubst %/,%,$(dir $(ECO3_MK)))
 ECO3_ROOT := $(abspath $(ECO3_SCRIPTS)/..)
 SHELL := /bin/bash
 
-# release 1.3: the third functional ECO, on release 1.2's final database
+# release 1.2.1: the third functional ECO, on release 1.2's final database
 # Everything is built under build/eco3. Release 1.1's and 1.2's patches are
-# applied first, then release 1.3's own.
+# applied first, then release 1.2.1's own.
 ECO3_DIR := $(ECO3_ROOT)/build/eco3
 ECO3_SRC := $(ECO3_DIR)/src
 ECO3_FLOW := $(ECO3_DIR)/flow
@@ -22,7 +22,7 @@ ECO3_VIEWS := $(addprefix $(ECO3_FLOW)/views/band_detector, .v .lef _ss.lib _ff.
 ECO3_CONFIG := signoff/band_detector_eco3.toml
 
 .PHONY: eco3-src eco3-synth eco3-start eco3 eco3-final eco3-views eco3-moved eco3-bench eco3-scripts \
-  eco3-paths eco3-ring-hold eco3-liberty-compare eco3-late-field-fails eco3-power-doc
+  eco3-paths eco3-ring-hold eco3-liberty-compare eco3-late-field-fails eco3-power-doc eco3-image
 
 define eco3_stamp
 $(ECO3_STAMPS)/$(1).hash: $(2) FORCE
@@ -140,7 +140,7 @@ eco3-scripts: eco3-final eco3-views eco3-synth
 	done; \
 	exit $$status
 
-# doc/power.rst from release 1.3's power run and sign-off, for example
+# doc/power.rst from release 1.2.1's power run and sign-off, for example
 # make eco3-power-doc POWER_RUN=eco3-release
 eco3-power-doc:
 	@test -n "$(POWER_RUN)" || { echo "eco3-power-doc: POWER_RUN must name the run, as in runs/"; exit 1; }
@@ -148,3 +148,10 @@ eco3-power-doc:
 	  $(MAKE) --no-print-directory -C $(ECO3_SRC) power-doc POWER_DB=build/flow/final/band_detector.odb \
 	  POWER_RUN="$(POWER_RUN)" POWER_SIGNOFF=$(ECO3_ROOT)/build/signoff/eco3 \
 	  POWER_SIGNOFF_ODB=build/eco3/flow/final/band_detector.odb POWER_DOC=$(ECO3_ROOT)/doc/power.rst
+
+# picture of the final database, kept under 200 KB
+eco3-image: $(ECO3_DB)
+	rm -f $(ECO3_FLOW)/reports/final.png
+	CHECK_DB=$(ECO3_FINAL) IMAGE=$(ECO3_FLOW)/reports/final.png QT_QPA_PLATFORM=offscreen timeout 600 \
+	  openroad -gui -no_init -no_splash $(FLOW_DIR)/image.tcl
+	test -s $(ECO3_FLOW)/reports/final.png && test $$(stat -c %s $(ECO3_FLOW)/reports/final.png) -lt 204800
