@@ -90,7 +90,10 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["eco1_count_gate"]
 reason = "the ECO moves the hold gate's count input to wake_tracker, which also holds staged, so release 1.1's NAND of the three count flops drives nothing and is removed"
 
-# the ECO's own size, from a trial of the stage
+# the ECO's own size, from the stage's final database. The rerouted nets are
+# the four that the stage routes (wake_tracker, u_band_tracker/_0219_, _0279_
+# and _0280_) and eco1_count_pending, the removed NAND's output, whose wires
+# go with it
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -109,4 +112,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 4
+max = 5
