@@ -56,3 +56,5 @@ grade-build,"1.1 GHz grade at 909 ps from release 1.2's patched copy; port regis
 grade-build,"same placement; clock tree trial 1, BUFx12f root buffer and ICGx3 root and capture gates (stopped at the start of routing)",clock tree,0.0105,0.000,0.0095 (FF),,,
 grade-build,"same placement; clock tree trial 2, release 1.0's root, ICGx3 capture gates (5225466)",global route and repair,0.0101,0.000,0.0150 (FF),0 (route),,
 grade-build,"trial 2; detailed route, hold round and fill (make grade-final), final database c7d3397353a8",ECO and sign-off,0.0232,0.000,0.0101 (FF),0 (route),0 (router),
+eco3-route,"copy of release 1.2's final database 13f8876925b1; ECO stage of 7d778d9 (hold gate moved to wake_tracker, NAND3 removed, four nets routed among held ones in three rounds), final f8bace68fd9d; signoff run --record",ECO and sign-off,0.0789,0.000,0.0093 (FF),,0 (router check); 0 (sign-off routing); 0 (sign-off drc),7779
+eco3-route,"project folder at 7d778d9 with the goals edit of 3092718; release 1.2.1 final database f8bace68fd9d; signoff run --release with the rows of the recorded run",release sign-off,0.0789,0.000,0.0093 (FF),,0 (sign-off routing); 0 (sign-off drc),7779

@@ -71,3 +71,21 @@ band_detector_eco2,setup_slack_ns,0.078883
 band_detector_eco2,synth_cells,47230
 band_detector_eco2,timed_endpoints,33657
 band_detector_eco2,wire_length_um,315075
+band_detector_eco3,bench_band_update_cycles,241
+band_detector_eco3,bench_override_cycles,4
+band_detector_eco3,bench_pixels_per_cycle,2
+band_detector_eco3,bench_window_end_ns,6.2503e+06
+band_detector_eco3,bench_window_start_ns,1.15852e+06
+band_detector_eco3,cell_area_um2,7778.6
+band_detector_eco3,core_area_um2,30711.8
+band_detector_eco3,die_area_um2,32264.5
+band_detector_eco3,excepted_endpoints,3792
+band_detector_eco3,exceptions,16
+band_detector_eco3,hold_slack_ns,0.009296
+band_detector_eco3,max_delays_ns,11
+band_detector_eco3,period_ns,1
+band_detector_eco3,power_mw,25.7898
+band_detector_eco3,setup_slack_ns,0.078873
+band_detector_eco3,synth_cells,47176
+band_detector_eco3,timed_endpoints,33657
+band_detector_eco3,wire_length_um,315072
