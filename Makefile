@@ -15,7 +15,7 @@ CONFIG := signoff/band_detector.toml
 -include flow/grade.mk
 
 .PHONY: test test-parts lock bench-signoff early eco1-design signoff signoff-scripts signoff-released signoff-released-eco1 \
-  signoff-released-eco2
+  signoff-released-eco2 signoff-released-eco3
 
 # landing checks
 # The sign-off checks of the sources, those of the two ECO copies and the
@@ -52,12 +52,13 @@ early: $(PLACE_DB)
 # the project's own scripts run on every final database beside it. Each
 # script runs even when one before it fails, and the target fails if any
 # did. The sign-off runs take turns, because each renews its rows of
-# runs/signoff.csv. Releases 1.0 to 1.2 are released, so their final
+# runs/signoff.csv. Releases 1.0 to 1.2.1 are released, so their final
 # databases must come out with the released checksums.
 FINAL_DB := build/flow/final/band_detector.odb
 RELEASE1_SHA := f94662833c26
 RELEASE11_SHA := bc9ff1c6a66c
 RELEASE12_SHA := 13f8876925b1
+RELEASE121_SHA := f8bace68fd9d
 
 define released
 	@sum=$$(sha256sum $(1) | cut -c1-12); \
@@ -85,6 +86,7 @@ signoff:
 	$(MAKE) --no-print-directory eco3-final eco3-views eco3-synth > build/signoff/eco3_build.log 2>&1 & eco3_build=$$!; \
 	signoff run $(ECO2_CONFIG) -j 8 --record --out build/signoff/eco2 || status=1; \
 	wait $$eco3_build || { status=1; tail -n 30 build/signoff/eco3_build.log; }; \
+	$(MAKE) --no-print-directory signoff-released-eco3 >> build/signoff/released.log 2>&1 || status=1; \
 	$(MAKE) --no-print-directory eco3-scripts > build/signoff/eco3_scripts.log 2>&1 & eco3_scripts=$$!; \
 	signoff run $(ECO3_CONFIG) -j 8 --record --out build/signoff/eco3 || status=1; \
 	wait $$grade_build || { status=1; tail -n 30 build/signoff/grade_build.log; }; \
@@ -99,13 +101,13 @@ signoff:
 	cat build/signoff/scripts.log build/signoff/eco1_scripts.log build/signoff/eco2_scripts.log \
 	  build/signoff/eco3_scripts.log build/signoff/grade_scripts.log; \
 	$(MAKE) --no-print-directory signoff-released signoff-released-eco1 signoff-released-eco2 \
-	  >> build/signoff/released.log 2>&1 || status=1; \
+	  signoff-released-eco3 >> build/signoff/released.log 2>&1 || status=1; \
 	cat build/signoff/released.log; \
 	sha256sum $(FINAL_DB) $(ECO1_START) $(ECO1_FINAL) $(ECO2_START) $(ECO2_FINAL) $(ECO3_START) $(ECO3_FINAL) \
 	  $(GRADE_START) $(GRADE_FINAL); \
 	exit $$status
 
-# the released checksums of releases 1.0 to 1.2
+# the released checksums of releases 1.0 to 1.2.1
 signoff-released:
 	$(call released,$(FINAL_DB),$(RELEASE1_SHA))
 
@@ -114,6 +116,9 @@ signoff-released-eco1:
 
 signoff-released-eco2:
 	$(call released,$(ECO2_FINAL),$(RELEASE12_SHA))
+
+signoff-released-eco3:
+	$(call released,$(ECO3_FINAL),$(RELEASE121_SHA))
 
 signoff-scripts:
 	status=0; \
