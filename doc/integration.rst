@@ -45,6 +45,44 @@ views as ``make grade-views`` wrote them.
      - 343.0 ps and 84.5 ps (skew over the specification's 80 ps, listed in
        signoff/pending)
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 is release 1.2's layout with a third functional ECO, built by
+``make eco3-final`` from a copy of release 1.2's final database. band_finder
+now writes the table only after band_tracker has applied every result of
+the search, so a late vector field takes the speed from after a measurement
+that was still running when the next frame started (*Band detector
+interface*, Vector override and Tracker). Nothing at the ports changes for a
+stream in which no frame starts while such a measurement runs. An
+integrator sees these changes, measured on its final database (sha256
+f8bace68fd9d, runs/eco3-route.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2.1 against release 1.2
+   * - Ports, pins, pin order, outline
+     - Unchanged. Sign-off's frozen check compares them with release 1.2's
+       final database, and the LEF abstract is the same file, byte for byte.
+   * - Placement and clock tree
+     - Unchanged. One NAND3 is removed and its sites filled. No cell is
+       added, moved or resized, and no clock net is routed again.
+   * - Routing
+     - The four nets whose pins changed are routed again, and every other
+       net keeps its wires. Sign-off's routing and DRC checks are clean.
+   * - Timing
+     - Setup at SS +78.87 ps on m_mv_tdata[14] (release 1.2: +78.88 ps),
+       hold at FF +9.3 ps, clock-pin slew at TT 57.2 ps, insertion and skew
+       as in release 1.2.
+   * - Netlist
+     - 53,672 instances, one fewer than release 1.2.
+   * - Ring inputs, Liberty
+     - Ring-input hold at FF with an ideal driver +18.7 ps, as before. No
+       figure of the Liberty views moves by more than 0.03 ps against
+       release 1.2's, and the SDC views are the same files.
+
 Release 1.2
 -----------
 

@@ -1,8 +1,8 @@
 Release notes
 =============
 
-The block has three releases at 1.0 GHz and a 1.1 GHz grade in progress.
-Release 1.0 is the layout of the RTL freeze. Releases 1.1 and 1.2 are functional ECOs, each made as a patch
+The block has four releases at 1.0 GHz and a 1.1 GHz grade on hold.
+Release 1.0 is the layout of the RTL freeze. Releases 1.1, 1.2 and 1.2.1 are functional ECOs, each made as a patch
 to a copy of the sources and a scripted stage on a copy of the release
 before's final database, so that ``make`` still rebuilds every earlier
 release to its released checksum. Each release has its own sign-off
@@ -31,6 +31,11 @@ configuration with the same locked limits.
      - band_detector_eco2
      - SIGNOFF OPEN, mutants 25 of 30
      - eco2-clean, eco2-release-check, mutant-patience
+   * - 1.2.1
+     - f8bace68fd9d
+     - band_detector_eco3
+     - SIGNOFF OPEN, mutants 25 of 30
+     - eco3-route, eco3-bench
 
 Release 1.3, the 1.1 GHz grade
 ------------------------------
@@ -42,7 +47,10 @@ grid are those of releases 1.0 to 1.2, and sign-off's frozen check holds the
 ports, pins, pin order and outline to release 1.2's final database. Every
 other target of the specification stands, with the port budgets at their
 absolute values (400, 450 and 550 ps, ring 4.0 ns) and insertion and skew at
-350 and 80 ps. It is not built to GDS yet and not signed off.
+350 and 80 ps. Its first final database (c7d3397353a8,
+runs/grade-build.rst) is built to GDS and is not signed off. Its work is on
+hold. It builds from release 1.2's patches, so it keeps the fault that
+release 1.2.1 mends until it is built from the mended sources.
 
 The stage scripts and the constraints take the core period
 (``CORE_PERIOD_PS``, 1,000 ps by default) and the build folder as settings,
@@ -73,6 +81,104 @@ build leaves empty:
    * - Liberty
      - ``eco/liberty.tcl``
      - ``flow/views.tcl`` (1.0), ``eco/liberty.tcl`` (1.1, 1.2)
+
+Release 1.2.1
+-------------
+
+Change
+~~~~~~
+
+The override saves every slot's lock and speed at the first table update
+after a field's tuser, and in release 1.2 band_finder wrote the table as
+soon as search_busy fell. search_busy falls with the search's result, and
+band_tracker applies the result to the speed two search-clock edges later,
+so when the next frame started while the search of a band on the last rows
+still ran, the table write came at the edge at which the speed changed, and
+a late field kept the speed from before the measurement (bench run
+``tracker_late_field``, runs/eco3-bench.rst). ``eco/eco3_rtl.patch`` widens
+band_tracker's count_pending output to busy, which also covers a staged
+result, and band_finder holds the table write while search_busy or busy is
+high.
+
+``eco/eco3.tcl`` makes the layout change on a copy of release 1.2's final
+database: release 1.1's hold gate takes wake_tracker, which synthesis had
+already built as the same OR of the three count flops and staged, and
+release 1.1's NAND3 of the count flops, then unloaded, is removed. Four
+nets are routed again among held ones (runs/eco3-route.rst).
+
+Files
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Where
+     - Built by
+   * - Patched RTL and bench
+     - ``build/eco3/src`` (release 1.2's four patches, then
+       ``eco/eco3_rtl.patch`` and ``eco/eco3_bench.patch``)
+     - ``make eco3-src``
+   * - Netlist of the patched RTL, for equivalence
+     - ``build/eco3/flow/synth/band_detector.v``
+     - ``make eco3-synth``
+   * - Final database, DEF and GDS
+     - ``build/eco3/flow/final/``
+     - ``make eco3-final``
+   * - LEF, netlist, SPEF and SDC views, Liberty at SS and FF
+     - ``build/eco3/flow/views/``
+     - ``make eco3-views``
+   * - What the ECO changed
+     - ``build/eco3/flow/reports/eco3.rpt``, ``moved.rpt``
+     - ``make eco3-final``, ``make eco3-moved``
+   * - Ring-input hold and Liberty checks
+     - ``build/eco3/ring_hold``, ``build/eco3/liberty_compare``
+     - ``make eco3-ring-hold``, ``make eco3-liberty-compare``
+   * - Worst paths through the hold gate
+     - ``build/eco3/flow/logs/cell_paths_*.log``
+     - ``make eco3-paths``
+   * - Sign-off
+     - ``build/signoff/eco3``
+     - ``make signoff``
+   * - Power report
+     - ``doc/power.rst``
+     - ``make eco3-scripts``, then ``make eco3-power-doc POWER_RUN=NAME``
+
+Closed
+~~~~~~
+
+- The late-field fault: the bench case late_field, in sign-off's tracker
+  run and as the run ``tracker_late_field``, passes on release 1.2.1 and
+  fails on release 1.2's function (``make eco3-late-field-fails``,
+  runs/eco3-bench.rst).
+
+Every margin of release 1.2 is kept but one: setup at SS is +78.873 ps
+against +78.883 ps, on the same path, m_mv_tdata[14], whose launch clock
+arrives 0.01 ps later (runs/eco3-route.rst). Hold is +10.9, +9.9 and
++9.3 ps at SS, TT and FF, clock-pin slew 57.2 ps, insertion and skew 339.6
+and 72.4 ps at SS, ring-input hold +18.7 and +32.5 ps, IR drop 1.20%, idle
+and partial-load power 14.1% and 54.1%, and the band update 241 cycles.
+
+Open
+~~~~
+
+``band_detector_eco3:mutants``: 25 of 30, survivors 5, 7, 18, 26 and 29,
+as in release 1.2. ``signoff run --release`` ends SIGNOFF FAIL on the mutant
+draw alone, with 29 checks passed (runs/eco3-route.rst).
+
+Not covered: the search still running at the frame start is set up by the
+frame timing of the bench case and not observed at the ports
+(runs/eco3-bench.rst).
+
+Records
+~~~~~~~
+
+The ECO stage ran in the project's folder at 7d778d9 on release 1.2's
+final database as rebuilt there (13f8876925b1), and the sign-off runs
+eco3-route read its final database. The stage run again in a build folder
+of its own wrote the same database, byte for byte (runs/eco3-route.rst), and
+``make signoff`` checks its checksum. No clean run has built release 1.2.1
+from an empty build folder.
 
 Release 1.2
 -----------
@@ -377,3 +483,7 @@ HOME, took:
        release 1.1's rebuild, with the grade's lock, design and bench checks
        added; an earlier start beside two detailed routes was ended for
        memory in the bench lane
+   * - a0f4206
+     - 12 min 45 s
+     - at lowered priority beside release 1.2.1's ECO route, with release
+       1.2.1's bench run added
