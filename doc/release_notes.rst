@@ -487,3 +487,6 @@ HOME, took:
      - 12 min 45 s
      - at lowered priority beside release 1.2.1's ECO route, with release
        1.2.1's bench run added
+   * - bfc9ef2
+     - 9 min 52 s
+     - otherwise idle, release 1.2.1's records landed

@@ -22,7 +22,7 @@ ECO3_VIEWS := $(addprefix $(ECO3_FLOW)/views/band_detector, .v .lef _ss.lib _ff.
 ECO3_CONFIG := signoff/band_detector_eco3.toml
 
 .PHONY: eco3-src eco3-synth eco3-start eco3 eco3-final eco3-views eco3-moved eco3-bench eco3-scripts \
-  eco3-paths eco3-ring-hold eco3-liberty-compare eco3-late-field-fails eco3-power-doc eco3-image
+  eco3-paths eco3-ring-hold eco3-liberty-compare eco3-late-field-fails eco3-late-field-period eco3-power-doc eco3-image
 
 define eco3_stamp
 $(ECO3_STAMPS)/$(1).hash: $(2) FORCE
@@ -58,6 +58,18 @@ eco3-bench: eco3-src
 # the late-field case must fail on the copy with release 1.2's table hold
 eco3-late-field-fails: eco3-src
 	$(MAKE) --no-print-directory -C $(ECO3_SRC) -f tb/tb.mk bench-late-field-fails BUILD=$(ECO3_DIR)/tb
+
+# the late-field case at the grade's core period, 0.909 ns: it must pass on
+# the copy and fail on the copy with release 1.2's table hold
+eco3-late-field-period: eco3-src
+	$(MAKE) --no-print-directory -C $(ECO3_SRC) -f tb/tb.mk build BUILD=$(ECO3_DIR)/tb_period
+	cd $(ECO3_SRC) && timeout 600 $(ECO3_DIR)/tb_period/obj/Vband_detector_tb +test=tracker_late_field \
+	  +period_ns=0.909 > $(ECO3_DIR)/tb_period/run.tracker_late_field.log 2>&1 || true
+	@last=$$(grep -v '^FIGURE \|^- \|^\s*$$' $(ECO3_DIR)/tb_period/run.tracker_late_field.log | tail -n 1); \
+	if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $(ECO3_DIR)/tb_period/run.tracker_late_field.log; then \
+	  echo "tracker_late_field passes at 0.909 ns"; \
+	else echo "tracker_late_field fails at 0.909 ns"; exit 1; fi
+	$(MAKE) --no-print-directory -C $(ECO3_SRC) -f tb/tb.mk bench-late-field-fails BUILD=$(ECO3_DIR)/tb_period PERIOD_NS=0.909
 
 # the start: a copy of release 1.2's final database
 eco3-start: $(ECO3_START)

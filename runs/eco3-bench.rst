@@ -93,6 +93,19 @@ the copy with release 1.2's table hold, as it must". Sign-off's lock,
 design, bench and coverage checks on band_detector_eco3 passed (16 of 16
 bench items, build/signoff/eco3_function).
 
+At the grade's core period
+--------------------------
+
+``make eco3-late-field-period`` (at bfc9ef2 with the target added, 29
+December) builds the patched copy's bench and runs ``tracker_late_field``
+at 0.909 ns: it passes. The same target then builds the copy with release
+1.2's table hold and runs the case at 0.909 ns, which fails as at 1 ns::
+
+    [tracker_late_field] vector 0x0000006c from cycle 102242 (field of frame 8,
+    block row 1) left as 0x00000018, expected 0x00000008
+
+The target's pass test, given the failing copy's log, reads it as a failure.
+
 Not covered
 -----------
 
@@ -101,3 +114,5 @@ Not covered
   of row 0 of the next frame, the interface's bound.
 - One slot, one change of speed (24 to 8) in one direction, and fixed vector
   values, so the threshold path is not exercised by this case.
+- The case runs at 64 lanes only. The bench's model is built with 64 lanes
+  whatever the design's width, so it was not run at 40 or 66.

@@ -121,7 +121,7 @@ and which the project needs.
 | `make test` | sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement, the floorplan and scan check, `signoff run --early`, and the grade's lock, design and bench checks at 0.909 ns |
 | `make signoff` | all five releases (1.0, 1.1, 1.2, 1.2.1 and the grade) from a clean checkout to GDS, the grade beside release 1.0, their sign-offs with `--record`, the project's scripts on every final database, the grade's ring-input hold and Liberty checks, and the checksums of releases 1.0 to 1.2.1 |
 | `make eco3-final eco3-views`, `make eco3-scripts` | release 1.2.1 from release 1.2's final database, its views, and the project's scripts on it |
-| `make eco3-late-field-fails` | the bench run `tracker_late_field` failing on a copy with release 1.2's table hold |
+| `make eco3-late-field-fails`, `make eco3-late-field-period` | the bench run `tracker_late_field` failing on a copy with release 1.2's table hold; passing on release 1.2.1 and failing on that copy at 0.909 ns |
 | `make grade-failing` | release 1.2's final database timed at 909 ps, its failing endpoints by group |
 | `make -f tb/tb.mk bench` | the twelve bench runs in Verilator, at design.json's period or `PERIOD_NS=` |
 | `make power POWER_DB=...` | the idle, partial-load and full-load power figures |
@@ -130,6 +130,6 @@ and which the project needs.
 
 Each project check has a `-fails` target that shows it failing on a bad
 input. `build/` holds every result and is rebuilt from the committed files.
-A CI dry run of a0f4206 from a clean clone with an empty HOME passed in
-12 minutes 45 s at lowered priority beside release 1.2.1's ECO route; the
-earlier runs are in the release notes.
+The latest CI dry run, of bfc9ef2 from a clean clone with an empty HOME on
+an otherwise idle machine, passed in 9 minutes 52 s; the earlier runs are in
+the release notes.
